@@ -1,0 +1,495 @@
+Inula-SGC interface specification
+=================================
+
+Inula-SGC classifies the parsed descriptors of one DPU port against a
+decision tree of security-group rules and returns one 40-bit verdict for
+each descriptor. Established flows are answered from a four-slice flow
+cache at one descriptor per cycle. First packets, and packets whose cached
+verdict comes from an older rule generation, are classified by a tree
+walker, which installs the result in the cache. This document gives what
+is seen at the ports and registers, fully enough to verify the block from.
+The microarchitecture and the derivations of the sizes below are in the
+Inula-SGC implementation plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``clk``
+     - core clock, 800 MHz (1.25 ns)
+   * - ``rst_n``
+     - core reset, active low, synchronized to ``clk`` inside the block
+   * - ``pclk``
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - APB reset, active low, synchronized to ``pclk`` inside the block
+
+Each reset must be held low for at least three cycles of its own clock
+with that clock running. Both are applied synchronously inside the block.
+
+Descriptor port
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``desc_valid``
+     - 1
+     - in
+     - a descriptor is offered
+   * - ``desc_ready``
+     - 1
+     - out
+     - the block accepts a descriptor at this edge
+   * - ``desc_key``
+     - 128
+     - in
+     - flow key
+   * - ``desc_tag``
+     - 16
+     - in
+     - returned unchanged with the verdict
+   * - ``desc_meta``
+     - 8
+     - in
+     - packet event and class
+
+A descriptor is accepted at a rising edge of ``clk`` where ``desc_valid``
+and ``desc_ready`` are both high. ``desc_ready`` comes straight from a
+register and does not depend on ``desc_valid`` in the same cycle. While
+``desc_valid`` is high and the descriptor has not been accepted, the
+source must hold it unchanged. Tags need not be unique, but a verdict can
+only be matched to its descriptor by its tag.
+
+Key layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:0]``
+     - IPv4 source address
+   * - ``[63:32]``
+     - IPv4 destination address
+   * - ``[79:64]``
+     - source port
+   * - ``[95:80]``
+     - destination port
+   * - ``[103:96]``
+     - IP protocol
+   * - ``[127:104]``
+     - VNI (24 bits)
+
+The whole 128-bit key identifies a flow. The block does not interpret the
+fields except through the rules that software loads.
+
+Metadata layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - ``[1:0]``
+     - event
+     - 0 data, 1 open (SYN), 2 confirm (handshake completed), 3 close (FIN or RST)
+   * - ``[7:2]``
+     - class
+     - free for the rules (direction, interface class), read only by the walker
+
+Verdict port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``vrd_valid``
+     - 1
+     - out
+     - a verdict is offered
+   * - ``vrd_ready``
+     - 1
+     - in
+     - the receiver takes it at this edge
+   * - ``vrd_tag``
+     - 16
+     - out
+     - the descriptor's tag
+   * - ``vrd_result``
+     - 24
+     - out
+     - the verdict
+
+A verdict is transferred at a rising edge where ``vrd_valid`` and
+``vrd_ready`` are both high, and ``vrd_valid``, ``vrd_tag`` and
+``vrd_result`` stay unchanged until then. ``vrd_ready`` may be held low for
+any time. The block then fills its output queue and lowers ``desc_ready``,
+and no verdict is lost.
+
+Result layout, as written by software into leaf nodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[0]``
+     - allow (1) or deny (0)
+   * - ``[1]``
+     - log
+   * - ``[2]``
+     - mirror
+   * - ``[7:3]``
+     - QoS class
+   * - ``[23:8]``
+     - rule identifier
+
+The default verdict is ``24'h000000`` (deny, rule 0). It is returned by a
+walk that finds no leaf within 12 levels and by a walk in a bank that
+holds no committed rules, and it is the result of a newly allocated cache
+entry until the walker installs the real one.
+
+Exactly one verdict leaves for every accepted descriptor.
+
+Hit timing and ordering
+-----------------------
+
+A descriptor whose flow is cached with a fresh verdict (a fresh hit) is
+answered on a fixed path. With ``vrd_ready`` high, its verdict is
+transferred exactly 8 cycles after its descriptor, which is within the
+limit of 9. With ``desc_valid`` and ``vrd_ready`` held high and only fresh
+hits offered, ``desc_ready`` stays high and one descriptor is accepted in
+every cycle.
+
+Only one order is kept. Verdicts of fresh hits leave in the order in which
+their descriptors were accepted. Every other verdict comes from a walk and
+may leave before or after any verdict of a later or earlier descriptor,
+including another descriptor of the same flow. The only bound on a walk's
+verdict is the walker's throughput of one classification per 16 cycles
+for first packets, and the queue sizes below.
+
+Flow cache behaviour
+--------------------
+
+Each flow is cached in one of four slices and one of 512 sets, chosen by a
+hash of the whole key. With ``k[i]`` the 16 bits ``desc_key[16i+15:16i]``
+and ``rotl(x, n)`` the 16-bit rotation of ``x`` left by ``n`` bits,
+
+::
+
+   f     = rotl(k[0], 0) ^ rotl(k[1], 1) ^ ... ^ rotl(k[7], 7)
+   slice = f[1:0]
+   set   = f[10:2] ^ {4'b0, f[15:11]}
+
+A set holds two ways. Each way holds a key and a metadata word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31]``
+     - valid
+   * - ``[30]``
+     - pending (a walk that may install here is outstanding)
+   * - ``[29:28]``
+     - connection state: 0 new, 1 established, 2 closed (3 is never written, and reads as closed)
+   * - ``[27:24]``
+     - generation of the verdict, or of the walk that will install it
+   * - ``[23:0]``
+     - verdict
+
+Every descriptor is stamped at acceptance with the current generation ``G``
+(see the register map). A way matches when it is valid and its key equals
+the descriptor's key. At most one way of a set can match. A matching way
+is stale when ``(G - gen) mod 16`` lies in 1 to 7, and fresh otherwise.
+The outcomes are, in order of precedence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - verdict
+     - entry update
+     - walk request
+   * - hit on a pending way
+     - from the walk
+     - state advances, but never from new to established
+     - without install rights
+   * - stale hit (not pending)
+     - from the walk
+     - pending set, generation set to ``G``, verdict kept, state advances
+     - with install rights for that way
+   * - fresh hit
+     - the entry's verdict
+     - state advances; nothing else changes
+     - none
+   * - miss, some way invalid
+     - from the walk
+     - lowest invalid way: key, valid, pending, state new, generation ``G``, default verdict
+     - with install rights for that way
+   * - miss, all ways valid, some not pending
+     - from the walk
+     - a non-pending way is replaced as above; with both ways non-pending, the slice's victim bit picks the way and then toggles
+     - with install rights for that way
+   * - miss, both ways pending
+     - from the walk
+     - none
+     - without install rights
+
+The state advances on the descriptor's event as follows. A close event
+gives closed from any state. An open event gives new from closed. A
+confirm event gives established from new, except on a pending way. Every
+other combination keeps the state. The victim bit of each slice is 0
+after reset.
+
+A walk's verdict is always returned for its descriptor's tag. A walk with
+install rights then writes its verdict into its way and clears pending,
+but only if the way is still valid, pending and of the walk's generation.
+Otherwise the install is dropped, and the slice's drop counter is
+incremented (saturating at 255). A drop can only come from a fault,
+because a pending way is never replaced or scrubbed.
+
+After every commit each slice scrubs all 512 sets. A way that is valid,
+not pending, and whose generation is neither ``G`` nor ``G - 1`` is
+invalidated. The next commit is held until every slice has finished the
+pass, so stored 4-bit generations never alias.
+
+Two operations on one set are always performed in their order of arrival
+at the slice, and each sees the result of every earlier one, whatever the
+distance between them in cycles. Two descriptors of one flow in
+consecutive cycles therefore behave as if the first had completed before
+the second arrived: a first packet followed by its second packet gives one
+miss with install rights and one pending hit.
+
+Request queues and stalls
+-------------------------
+
+Each slice holds up to ``REQ_DEPTH`` waiting walk requests (10 in this
+revision) with enough left for hits to continue at full rate. Beyond that,
+or when a slice's write buffer or the output queue has no room,
+``desc_ready`` falls for every slice's traffic, because the slice of a
+descriptor is only known after the hash. No accepted descriptor is ever
+dropped. The walker serves the slices' queues in round-robin order and
+completes one classification every 16 cycles or better when the trees are
+12 levels deep.
+
+Rule memory and node format
+---------------------------
+
+The rules are two banks of 1,024 nodes of 64 bits. Bank ``G[0]`` is the
+active bank and the other is the idle bank. A walk starts at node 0 of the
+bank of its descriptor's generation and reads one node per level.
+
+Walk vector: ``V[135:0] = {desc_meta, desc_key}``.
+
+Internal node (bit 63 = 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[62]``
+     - compare: 0 for ``(F & mask) == value``, 1 for ``(F & mask) <= value`` (unsigned)
+   * - ``[61:58]``
+     - byte offset ``b``; the field ``F`` is ``V[8b+15:8b]``
+   * - ``[57:48]``
+     - next node when the compare is false
+   * - ``[47:38]``
+     - next node when the compare is true
+   * - ``[37:32]``
+     - reserved, written as 0 and ignored
+   * - ``[31:16]``
+     - mask
+   * - ``[15:0]``
+     - value
+
+Leaf node (bit 63 = 1): ``[23:0]`` is the verdict, and the other bits are
+ignored.
+
+A walk reads at most 12 nodes. When the twelfth node is not a leaf, the
+walk ends with the default verdict and sets the sticky bit ``TOO_DEEP``. A
+tree with a loop is ended the same way. A walk in a bank that has not been
+committed since the last core reset ends after its first level with the
+default verdict and sets ``EMPTY_BANK``.
+
+APB port and registers
+----------------------
+
+The port follows AMBA APB with ``pready`` and ``pslverr``, 32-bit data and
+a 12-bit byte address. Byte strobes are not supported, and ``paddr[1:0]``
+is ignored. An access to an address not listed below completes at once
+with ``apb_pslverr`` and has no effect. A register marked *local* is held
+in the ``pclk`` domain and completes with no wait state. A register marked
+*core* needs the core domain. Its access waits with ``apb_pready`` low
+while the request crosses to ``clk``, is performed there, and the response
+crosses back (a few ``pclk`` cycles). A core access to ``COMMIT`` also waits
+while a scrub pass runs, which can take up to about 170 us under full
+traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - contents
+   * - 0x000
+     - ``CTRL``
+     - read, write
+     - local
+     - all bits reserved: read as 0, writes have no effect. Bit 0 is kept for a later feature enable.
+   * - 0x004
+     - ``STATUS``
+     - read, write 1 to clear
+     - local
+     - ``[0]`` ``CORE_RESET_SEEN`` (sticky), ``[1]`` ``CORE_IN_RESET`` (live, read only)
+   * - 0x008
+     - ``CORE_STATUS``
+     - read, write 1 to clear
+     - core
+     - ``[3:0]`` generation ``G``; ``[4]`` bank 0 drained; ``[5]`` bank 1 drained; ``[6]`` scrub pass running;
+       ``[7]`` bank 0 committed; ``[8]`` bank 1 committed; ``[16]`` ``TOO_DEEP``; ``[17]`` ``EMPTY_BANK``;
+       ``[18]`` ``INSTALL_DROPPED``. Bits 16 to 18 are sticky and cleared by writing 1.
+   * - 0x00C
+     - ``COMMIT``
+     - write
+     - core
+     - any write commits the idle bank. Reads return 0 locally.
+   * - 0x010
+     - ``NODE_ADDR``
+     - read, write
+     - local
+     - ``[9:0]`` node index
+   * - 0x014
+     - ``NODE_DATA_LO``
+     - read, write
+     - local
+     - node bits ``[31:0]``
+   * - 0x018
+     - ``NODE_DATA_HI``
+     - read, write
+     - local
+     - node bits ``[63:32]``
+   * - 0x01C
+     - ``NODE_CMD``
+     - write
+     - core
+     - 1: write ``{NODE_DATA_HI, NODE_DATA_LO}`` to node ``NODE_ADDR`` of the idle bank; 2: read that node into
+       ``NODE_DATA_HI`` and ``NODE_DATA_LO``. Other values complete with ``apb_pslverr`` and no effect. Reads return 0 locally.
+   * - 0x020
+     - ``DROP_COUNT``
+     - read
+     - core
+     - ``[8s+7:8s]`` install drops of slice ``s``, saturating at 255, cleared by a core reset
+
+Node reads and writes address the idle bank only, which is ``!G[0]``. The
+block counts, for each bank, the accepted descriptors of that bank's
+generation parity whose verdict has not yet reached the merge stage. A
+bank is drained when its count is zero. A ``NODE_CMD`` access finding the
+idle bank not drained completes at once with ``apb_pslverr`` and no effect.
+Software polls the drained bit of ``CORE_STATUS`` and repeats the access.
+The access is never held, because the count of a bank can stay above zero
+for as long as ``vrd_ready`` is low.
+
+A commit increments ``G`` modulo 16, which makes the idle bank active and
+marks it committed, and starts a scrub pass in every slice. Descriptors
+accepted from the next cycle on are stamped with the new generation.
+Descriptors already accepted keep their stamp and are walked in the bank
+that was active when they arrived. A commit waits, with ``apb_pready``
+low, until the previous scrub pass has finished in every slice.
+
+Software loads a rule set this way: poll ``CORE_STATUS`` until the idle
+bank is drained, write every node of the new tree with ``NODE_ADDR``,
+``NODE_DATA_LO``, ``NODE_DATA_HI`` and ``NODE_CMD`` = 1, then write
+``COMMIT``. On any ``apb_pslverr`` during the load it reads ``STATUS``,
+clears ``CORE_RESET_SEEN`` if set, and loads the whole rule set again.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two operations on one set, at any distance in cycles
+     - performed in arrival order at the slice, each seeing all earlier ones
+   * - a walk's install and a lookup of the same set
+     - performed in arrival order; the walker's operation takes an empty
+       ingress slot, so they never arrive together
+   * - two walk requests for one entry (pending hit after a miss or stale hit)
+     - only the first carries install rights; both verdicts are returned
+   * - an install against an entry that is no longer pending with its generation
+     - dropped and counted
+   * - ``NODE_CMD`` against a bank that is not drained
+     - ``apb_pslverr``, no effect
+   * - ``COMMIT`` during a scrub pass
+     - held until the pass ends in every slice, then performed
+   * - a commit and a descriptor in the same cycle
+     - the descriptor accepted at the commit's edge has the old generation
+   * - verdicts of fresh hits
+     - leave in acceptance order; all other verdict orders are free
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone (``rst_n`` low, ``presetn`` high) returns every core
+register to its reset value. ``desc_ready`` and ``vrd_valid`` are low from
+the first ``clk`` edge of the reset on, and the descriptors and verdicts
+in flight are discarded. ``G`` returns to 0 and both banks are marked not
+committed. Node memory keeps its contents but is unused until the next
+commit. Each slice then clears its metadata memories, which takes 256
+cycles, before ``desc_ready`` rises again, about 280 cycles after
+``rst_n`` rises. On the APB side the reset sets ``CORE_RESET_SEEN``, however
+short it is, and ``CORE_IN_RESET`` reads 1 while it lasts. A core access
+that is open during the reset, or started before ``CORE_RESET_SEEN`` is
+cleared, completes with ``apb_pslverr`` and no effect. This keeps a rule
+load that a core reset cut from landing half in each bank. Local
+registers are not affected.
+
+An APB reset alone (``presetn`` low, ``rst_n`` high) returns the local
+registers to 0 and completes no transfer while it lasts (``apb_pready`` is
+low). A core access that has not been performed is cancelled. Once the
+reset ends, the first core access waits until the core has confirmed the
+cancellation. Classification goes on without a break.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``scan_en``
+     - 1
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in``
+     - 20
+     - chain inputs: ``4s+c`` is chain ``c`` of slice ``s``; 16 to 18 are the top's ``clk`` chains, 19 its ``pclk`` chain
+   * - ``scan_out``
+     - 20
+     - chain outputs, numbered as ``scan_in``
+
+``scan_en`` must be low in functional operation. The chains are stitched
+after placement. In the RTL the scan outputs are driven low.
