@@ -1,0 +1,22 @@
+// Simulation model of the 256 x 64 macro with its LEF pin names.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // A write replaces the row and leaves the output as it was; a read updates it.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
