@@ -1,0 +1,195 @@
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS  := LVT SLVT
+
+# The RVT buffers are read only as the ports' driving cell.
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+LIBS_SS    := $(call corner_libs,SS) $(MACRO_LIBS)
+LIBS_TT    := $(call corner_libs,TT) $(MACRO_LIBS)
+LIBS_FF    := $(call corner_libs,FF) $(MACRO_LIBS)
+
+TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Small and low-drive cells crowd the pins, flops without a scan twin cannot be swapped, the clock gates
+# come only from the RTL's own wrapper, and LVT is the main flavour with SLVT for speed.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+
+SIGNOFF_SDC_DIR := /opt/signoff
+
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Flow scripts read these from the environment.
+export PLATFORM_DIR THREADS DONT_USE_CELLS
+export TECH_LEF CELL_LEFS MACRO_LEFS
+
+# CONTENT SUMS
+# A stage runs again only when the content of its inputs or its settings changes. Each stage depends on a sum
+# file that is rewritten only when the sums of its inputs differ from those of the last run.
+# $(call content_sum,SUM_FILE,INPUT_FILES,SETTINGS_TEXT)
+define content_sum
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SLICE
+SLICE      := sgc_slice
+SLICE_DIR  ?= build/$(SLICE)
+SLICE_FLOW ?= flow/slice
+
+SLICE_RTL_MAIN ?= $(sort $(wildcard rtl/sgc_slice*.sv))
+SLICE_RTL       = rtl/sgc_pkg.sv rtl/sgc_icg.sv rtl/sgc_sync.sv rtl/sgc_reset_sync.sv \
+                  rtl/sgc_sram_256x128.sv rtl/sgc_sram_256x64.sv $(SLICE_RTL_MAIN)
+SLICE_MODELS    := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv
+SLICE_SDC_FUNC  ?= constraints/sgc_slice.func.sdc
+SLICE_SDC_SHIFT ?= constraints/sgc_slice.shift.sdc
+
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+SLICE_TCL  := $(wildcard $(SLICE_FLOW)/*.tcl)
+
+$(SLICE_DIR)/%: export DESIGN = $(SLICE)
+$(SLICE_DIR)/%: export DESIGN_FLOW = $(SLICE_FLOW)
+$(SLICE_DIR)/%: export RESULTS_DIR = $(SLICE_DIR)
+$(SLICE_DIR)/%: export SDC_FUNC = $(SLICE_SDC_FUNC)
+$(SLICE_DIR)/%: export SDC_SHIFT = $(SLICE_SDC_SHIFT)
+$(SLICE_DIR)/%: export LIB_FILES = $(LIBS_SS)
+
+# Lint
+.PHONY: slice-lint
+slice-lint:
+	$(SYNTH_LINT) --top $(SLICE) $(SLICE_RTL) $(SLICE_MODELS)
+
+# Synthesis
+$(eval $(call content_sum,$(SLICE_DIR)/sums/1_synth,$(SLICE_RTL) $(SLICE_SDC_FUNC) tools/synth.tcl,$(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
+
+$(SLICE_DIR)/1_synth.v: export SYNTH_TOP = $(SLICE)
+$(SLICE_DIR)/1_synth.v: export SYNTH_RTL = $(SLICE_RTL)
+$(SLICE_DIR)/1_synth.v: export SYNTH_LIBS = $(LIBS_SS)
+$(SLICE_DIR)/1_synth.v: export SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+$(SLICE_DIR)/1_synth.v: export SYNTH_DONT_USE = $(DONT_USE_CELLS)
+$(SLICE_DIR)/1_synth.v: export SYNTH_SDC = $(SLICE_SDC_FUNC)
+$(SLICE_DIR)/1_synth.v: export SYNTH_SDC_DIR = $(SIGNOFF_SDC_DIR)
+$(SLICE_DIR)/1_synth.v: export SYNTH_STAGES = $(SLICE_DIR)/1_synth.stages
+$(SLICE_DIR)/1_synth.v: export SYNTH_REPORTS = $(SLICE_DIR)/reports
+$(SLICE_DIR)/1_synth.v: export SYNTH_NETLIST = $(SLICE_DIR)/1_synth.v
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/sums/1_synth | tools-check
+	@mkdir -p $(@D)/logs $(@D)/reports
+	rm -rf $(SYNTH_STAGES)
+	$(SYNTH) 2>&1 | tee $(@D)/logs/1_synth.log > /dev/null
+	python3 flow/common/cell_report.py --netlist $@ --lefs $(CELL_LEFS) $(MACRO_LEFS) > $(@D)/reports/1_synth.summary.rpt
+	cat $(@D)/reports/1_synth.summary.rpt
+
+# Outline proposal from the synthesized area
+.PHONY: slice-outline
+slice-outline: $(SLICE_DIR)/1_synth.v
+	python3 flow/common/outline.py --summary $(SLICE_DIR)/reports/1_synth.summary.rpt \
+	  --utilization 0.54 --aspect 1.5 --tap-area 70
+
+# Floorplan: outline, macros, pins, taps and the scan flop swap
+$(eval $(call content_sum,$(SLICE_DIR)/sums/2_1_floorplan,$(SLICE_DIR)/1_synth.v $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(PNR_VERSION)))
+
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/sums/2_1_floorplan | tools-check
+	@mkdir -p $(@D)/logs
+	$(PNR) $(PNR_LOG) $(@D)/logs/2_1_floorplan.log flow/common/floorplan.tcl > /dev/null
+
+# Power grid
+$(eval $(call content_sum,$(SLICE_DIR)/sums/2_2_pdn,$(SLICE_DIR)/2_1_floorplan.odb $(COMMON_TCL) $(SLICE_TCL),$(PNR_VERSION)))
+
+$(SLICE_DIR)/2_2_pdn.odb: $(SLICE_DIR)/sums/2_2_pdn | tools-check
+	@mkdir -p $(@D)/logs
+	$(PNR) $(PNR_LOG) $(@D)/logs/2_2_pdn.log flow/common/pdn.tcl > /dev/null
+
+# Placement: global placement, scan stitching, repair, detailed placement and the stage checks
+$(eval $(call content_sum,$(SLICE_DIR)/sums/3_place,$(SLICE_DIR)/2_2_pdn.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(PNR_VERSION)))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/sums/3_place | tools-check
+	@mkdir -p $(@D)/logs
+	$(PNR) $(PNR_LOG) $(@D)/logs/3_place.log flow/common/place.tcl > /dev/null
+
+$(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
+
+# Floorplan and scan targets
+$(SLICE_DIR)/reports/check_floorplan.rpt: $(SLICE_DIR)/3_place.def flow/check_floorplan.py $(SLICE_TCL)
+	python3 flow/check_floorplan.py --def $< --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	  --settings $(SLICE_FLOW)/floorplan_settings.tcl $(SLICE_FLOW)/place_settings.tcl > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# The shift mode on the placed slice
+$(SLICE_DIR)/reports/3_place.shift.timing.rpt: $(SLICE_DIR)/3_place.odb $(SLICE_SDC_SHIFT) flow/common/mode_check.tcl
+	CHECK_STAGE=3_place CHECK_MODE=shift CHECK_SDC=$(SLICE_SDC_SHIFT) \
+	  $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/3_place.shift.log flow/common/mode_check.tcl > /dev/null
+
+# Equivalence of the placed netlist with the RTL, run in the resolved folder
+SLICE_EQUIV_DIR = $(realpath $(SLICE_DIR))/equivalence
+
+$(SLICE_DIR)/reports/equivalence.rpt: $(SLICE_DIR)/3_place.v $(SLICE_DIR)/1_synth.v tools/equiv.py | tools-check
+	$(EQUIV) --top $(SLICE) --workdir $(SLICE_EQUIV_DIR) --netlist $(realpath $<) \
+	  --stages $(realpath $(SLICE_DIR))/1_synth.stages --libs $(LIBS_SS) --clock clk \
+	  --constant scan_en=0 --remove-port scan_out --sources $(abspath $(SLICE_RTL)) > $@.tmp 2>&1 || \
+	  { tail -n 30 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -n 5 $@
+
+# Abstracts for the top
+$(SLICE_DIR)/abstract/$(SLICE).floorplan.lef: $(SLICE_DIR)/2_2_pdn.odb flow/common/abstract_lef.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_floorplan.log flow/common/abstract_lef.tcl > /dev/null
+
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/3_place.odb flow/common/abstract_lef.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null
+
+# One session for each corner, so that each view carries its own clock-to-output.
+$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_SDC_FUNC) flow/common/timing_view.tcl
+	@mkdir -p $(@D)
+	LIB_FILES="$(LIBS_$(shell echo $* | tr a-z A-Z))" VIEW_CORNER=$* VIEW_DB=$< VIEW_LIB=$@ \
+	  $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null
+
+# Picture of the placed slice
+$(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-checks slice-equivalence slice-ci \
+        slice-floorplan-lef slice-abstract slice-picture slice-clean
+slice-synth: $(SLICE_DIR)/1_synth.v
+slice-floorplan: $(SLICE_DIR)/2_1_floorplan.odb
+slice-pdn: $(SLICE_DIR)/2_2_pdn.odb
+slice-place: $(SLICE_DIR)/3_place.odb
+slice-checks: $(SLICE_DIR)/reports/check_floorplan.rpt $(SLICE_DIR)/reports/3_place.shift.timing.rpt
+slice-equivalence: $(SLICE_DIR)/reports/equivalence.rpt
+slice-ci: slice-place slice-checks slice-equivalence
+slice-floorplan-lef: $(SLICE_DIR)/abstract/$(SLICE).floorplan.lef
+slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef $(foreach corner,ss tt ff,$(SLICE_DIR)/abstract/$(SLICE)_$(corner).lib)
+slice-picture: $(SLICE_DIR)/3_place.png
+slice-clean:
+	rm -rf $(SLICE_DIR)
+
+.PHONY: all
+all: slice-ci slice-abstract slice-picture
+
+# Targets of other levels and parts
+-include flow/top/top.mk
+-include mk/*.mk

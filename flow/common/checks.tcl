@@ -1,0 +1,110 @@
+# Reads an SDC and stops the stage if any of its names or lists matches nothing.
+proc read_sdc_strict {sdc} {
+  with_output_to_variable messages { read_sdc $sdc }
+  puts -nonewline $messages
+  set faults [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $messages]
+  if {[llength $faults]} {
+    error "constraints in $sdc match nothing:\n[join $faults \n]"
+  }
+}
+
+# Every timing endpoint must be constrained, clocked and free of loops.
+proc check_constrained {} {
+  with_output_to_variable messages {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }
+  if {[string trim $messages] ne ""} {
+    error "timing setup is incomplete:\n$messages"
+  }
+  puts "check: every endpoint is constrained"
+}
+
+# Macros must lie inside the core, on the row and site grid, with their pins on tracks and apart from each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set faults {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      lappend faults "$name is off the site grid at [$box xMin] [$box yMin]"
+    }
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+      foreach pin [[$term getMTerm] getMPins] {
+        foreach shape [$pin getGeometry] {
+          set layer [$shape getTechLayer]
+          set grid [$block findTrackGrid $layer]
+          if {$grid eq "NULL"} continue
+          set pin_box [odb::Rect]
+          $pin_box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          [$inst getTransform] apply $pin_box
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set tracks [$grid getGridY]
+          } else {
+            set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set tracks [$grid getGridX]
+          }
+          if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+            lappend faults "$name/[[$term getMTerm] getName] is off the [$layer getName] tracks"
+          }
+        }
+      }
+    }
+  }
+
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set first [[lindex $macros $i] getBBox]
+      set second [[lindex $macros $j] getBBox]
+      if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+
+  if {[llength $faults]} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "check: [llength $macros] macros are legal"
+}
+
+# Every supply pin of every instance must be on a supply net, and the grid must reach it.
+proc check_supply {nets} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        lappend faults "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] supply pins are unconnected, among them:\n[join [lrange $faults 0 19] \n]"
+  }
+  foreach net $nets {
+    check_power_grid -net $net -error_file $::reports/grid_$net.rpt
+  }
+  puts "check: every supply pin is connected"
+}

@@ -1,0 +1,20 @@
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+set design $::env(DESIGN)
+set design_flow $::env(DESIGN_FLOW)
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+
+set common_flow [file dirname [info script]]
+source $common_flow/checks.tcl
+source $common_flow/reports.tcl

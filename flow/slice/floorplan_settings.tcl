@@ -1,0 +1,52 @@
+# OUTLINE
+# Sized by flow/common/outline.py from the first synthesis: 54% of the core for 1.5:1.
+set core_width 115.884
+set core_height 173.88
+set core_margin 1.08
+set core_margin_south 2.16
+set place_site asap7sc7p5t
+set core_utilization 0.54
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+set max_supply_layer M9
+
+# MACROS
+# Macro origins sit on a 2.16 um grid, the least step that keeps both the rows and the M4 pins on their grids.
+set macro_grid 2.16
+set key_master fakeram_256x128
+set meta_master fakeram_256x64
+set key_way0_even u_key_way0_bank0.*
+set key_way0_odd u_key_way0_bank1.*
+set key_way1_even u_key_way1_bank0.*
+set key_way1_odd u_key_way1_bank1.*
+set meta_even u_meta_bank0.*
+set meta_odd u_meta_bank1.*
+set key_way0_even_orientation MY
+set key_way0_odd_orientation MY
+set key_way1_even_orientation R0
+set key_way1_odd_orientation R0
+set meta_even_orientation R0
+set meta_odd_orientation MY
+# Rows stop 4 um short of the macros' sides, which keeps cells clear of the pin escapes on the pin edges.
+set macro_row_halo_x 4.0
+set macro_row_halo_y 0.54
+
+# PINS
+set pin_layer M5
+set south_pins {
+  lk_valid lk_key lk_tag lk_meta lk_gen lk_set
+  wk_valid wk_install wk_set wk_way wk_gen wk_tag wk_result
+  ctl_gen ctl_scrub_start cfg_spare rst_n scan_en scan_in clk scan_out
+  ctl_scrub_done ctl_slot_req ctl_drop lk_credit wb_credit rq_credit
+  hv_valid hv_tag hv_result hv_bank
+  rq_valid rq_key rq_tag rq_meta rq_gen rq_set rq_way rq_install
+}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_enable_port scan_en
