@@ -453,12 +453,14 @@ Resets
 No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone (``rst_n`` low, ``presetn`` high) returns every core
-register to its reset value. ``desc_ready`` and ``vrd_valid`` are low from
-the first ``clk`` edge of the reset on, and the descriptors and verdicts
-in flight are discarded. ``G`` returns to 0 and both banks are marked not
+register to its reset value. The reset reaches the core through a
+two-flop synchronizer, so ``desc_ready`` and ``vrd_valid`` are low from the
+third ``clk`` edge after ``rst_n`` falls until the end of the reset, and the
+descriptors and verdicts in flight are discarded. A descriptor accepted
+in the two cycles before that is discarded with them. ``G`` returns to 0 and both banks are marked not
 committed. Node memory keeps its contents but is unused until the next
 commit. Each slice then clears its metadata memories, which takes 256
-cycles, before ``desc_ready`` rises again, about 280 cycles after
+cycles, before ``desc_ready`` rises again, about 260 cycles after
 ``rst_n`` rises. On the APB side the reset sets ``CORE_RESET_SEEN``, however
 short it is, and ``CORE_IN_RESET`` reads 1 while it lasts. A core access
 that is open during the reset, or started before ``CORE_RESET_SEEN`` is
@@ -467,8 +469,10 @@ load that a core reset cut from landing half in each bank. Local
 registers are not affected.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) returns the local
-registers to 0 and completes no transfer while it lasts (``apb_pready`` is
-low). A core access that has not been performed is cancelled. Once the
+registers to 0. It also enters through a two-flop synchronizer, and no
+transfer completes from the third ``pclk`` edge after ``presetn`` falls
+until the second ``pclk`` edge after it rises (``apb_pready`` is low). An
+access started in that time waits. A core access that has not been performed is cancelled. Once the
 reset ends, the first core access waits until the core has confirmed the
 cancellation. Classification goes on without a break.
 
