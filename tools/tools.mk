@@ -34,3 +34,6 @@ tools-check:
 	check place-and-route 'laypnr --version' '$(PNR_VERSION)'; \
 	check simulator 'poppy --version' '$(SIM_VERSION)'; \
 	check equivalence 'eqcheck --version' '$(EQUIV_VERSION)'
+
+# $(call SIM_RUN,FILELIST,TOP): compile and run one bench from a file list
+SIM_RUN = poppy sim -f $(1) --top $(2)
