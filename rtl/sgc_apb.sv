@@ -154,7 +154,8 @@ module sgc_apb
   end
 
   // TRANSFER CONTROL
-  // Local registers answer from the setup phase so that pready is high in the first access cycle.
+  // Local registers answer from the setup phase so that pready is high in the first access cycle, and
+  // from the access phase when the setup phase fell inside the reset.
   // A core access is refused there too while CORE_RESET_SEEN is set.
   assign start = access & ~apb_pready & core_access & ~request & ~ack_seen;
   assign finish = request & ack_seen;
@@ -173,7 +174,7 @@ module sgc_apb
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-      if (setup && (!core_access || reset_seen)) begin
+      if ((setup || (access && !apb_pready && !request)) && (!core_access || reset_seen)) begin
         apb_pready <= 1'b1;
         apb_pslverr <= local_error | core_access;
         apb_prdata <= local_data;

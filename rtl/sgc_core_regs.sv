@@ -72,6 +72,10 @@ module sgc_core_regs
   logic commit;
   logic clear;
   logic response_clock;
+  logic capture;
+  logic capture_clock;
+  logic [NODE_INDEX_BITS-1:0] host_node_held;
+  logic [NODE_BITS-1:0] host_data_held;
 
   logic [31:0] status;
   logic [31:0] drop_word;
@@ -232,12 +236,27 @@ module sgc_core_regs
   end
 
   // NODE MEMORY HOST PORT
-  // The held request registers stay unchanged while the request is up, so they drive the macros directly.
+  // The node index and data are taken into the core domain when an access starts, so that the crossing
+  // ends beside the APB logic and the macros at the far end of the band are reached in a full core cycle.
+  assign capture = state == STATE_IDLE && request_seen;
+
+  sgc_icg u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    host_node_held <= request_node;
+    host_data_held <= request_data;
+  end
+
   assign host_enable = state == STATE_WRITE || state == STATE_READ;
   assign host_write = state == STATE_WRITE;
   assign host_bank = ~generation[0];
-  assign host_node = request_node;
-  assign host_write_data = request_data;
+  assign host_node = host_node_held;
+  assign host_write_data = host_data_held;
 
   // GENERATION AND COMMIT
   always_ff @(posedge clk) begin
