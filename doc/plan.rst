@@ -137,8 +137,9 @@ when the scrub pass has work and its write-buffer entry is free.
   loop: W register, set compare, 320-bit three-way multiplexer, key
   compare, next state, W register.
 * Stage W holds the new contents of the set whether or not they changed.
-  An operation that writes passes them to the write buffer at the next
-  edge.
+  An operation that writes, which is one that changes its set, passes
+  them to the write buffer at the next edge. A fresh hit whose state does
+  not change writes nothing.
 
 Stage R's comparison with stage W closes the case of two operations on one
 set two cycles apart, where the first is in W while the second is in R,
@@ -154,8 +155,12 @@ holds a write credit. It is returned on ``wb_credit`` at edge 5 when the
 operation writes nothing, at the edge its write merges into an existing
 entry, or at the edge its own entry is written to the SRAM. Scrub steps
 hold no credit and own the one extra entry, and a scrub step enters stage
-R only when no entry taken by a scrub write is left in the buffer. So the
-buffer cannot overflow.
+R only when no entry taken by a scrub write is left in the buffer and no
+scrub step is in stages R, C or W. So the buffer cannot overflow. Three
+write credits can fall due in one cycle (an operation that writes nothing,
+a merge and a drain). A return beyond the two that ``wb_credit`` carries is
+owed and sent in the next cycle with room, which the pool's spare credit
+covers.
 
 Request queue. A lookup that needs a walk writes its request into the
 queue at edge 6, from stage W. The queue has ``LK_CREDITS`` entries. The
@@ -164,16 +169,21 @@ register) when it holds a walker credit, and returns the lookup credit on
 ``lk_credit`` at the same edge. A lookup that queues nothing returns its
 lookup credit at edge 5. The slice starts with 2 walker credits, one for
 each entry of its request buffer in the walker, and gets one back on each
-``rq_credit`` pulse.
+``rq_credit`` pulse, which comes from a register and counts from the edge
+after it. A miss with both ways pending sends ``rq_way`` = 0 with no install
+rights. A miss allocates its way in state new, whatever its event.
 
 Scrub. A pulse on ``ctl_scrub_start`` starts a pass over sets 0 to 511 in
-order, using the ``ctl_gen`` value of each step's own cycle in stage C.
+order. A step takes ``ctl_gen`` as it stands when the step enters stage R,
+which is the same value as in stage C because the next commit waits for
+``ctl_scrub_done``. A lookup's staleness uses its own stamp ``lk_gen``.
 ``ctl_scrub_done`` is high while no pass runs and the reset clearing has
 finished. A slice whose pass has entered no step for 256 consecutive
 cycles pulses ``ctl_slot_req`` and counts again.
 
-Reset. After its reset the slice writes zeros to all 256 rows of both
-metadata macros, one row of both in each cycle, then returns its credits
+Reset. The slice registers its reset input once more. After its reset it
+writes zeros to all 256 rows of both banks, one row of both in each cycle,
+then returns its credits
 on ``lk_credit`` and ``wb_credit``, 2 in each cycle, until it has returned
 ``LK_CREDITS`` and ``WB_CREDITS``.
 
@@ -185,17 +195,22 @@ Walker
 The walker keeps a two-entry request buffer for each slice and two walk
 contexts. At each edge the lower-numbered idle context, if any, takes the
 oldest request of the next slice in round-robin order that has one,
-starting after the slice last served, and pulses that slice's
-``rq_credit``. A context reads one node at an edge and evaluates it at the
+starting after the slice last served (slice 0 first after reset), and
+pulses that slice's ``rq_credit``. A request sent on ``rq_*`` enters the
+walker's buffer at the edge after ``rq_valid`` and can be taken one edge
+later at the earliest. A context reads one node at an edge and evaluates it at the
 next: from its load at edge ``t`` it reads node 0 at ``t+1`` and evaluates it
 at ``t+2``, then reads and evaluates the next node at ``t+3`` and ``t+4``, and
 so on. When both contexts want to read at one edge, context 0 reads and
 context 1 waits a cycle. They then interleave, so the node memory reads
 at every edge. A walk that ends at level ``L`` is done at edge ``t+2L``.
 
-A done context offers its operation to the ingress. When both are done,
-the one that finished first is offered. On a grant, the operation moves
-into W1 and the context becomes idle at that edge.
+A done context offers its operation to the ingress from the cycle after
+its last evaluation, and the ingress sets the grant at the next edge. When
+both are done, the one that finished first is offered. On a grant, the
+operation moves into W1 and the context becomes idle at that edge. A first
+packet's verdict therefore leaves ``19 + 2L`` cycles after its descriptor
+for a walk of ``L`` levels, when nothing else waits.
 
 A 12-level walk keeps a context for 27 cycles from load to load (24 to
 walk, one to be offered, one to be granted, one to load again), so two
@@ -208,10 +223,11 @@ Merge and output queue
 At edge 6 M takes the one valid verdict of the four slices, with its tag,
 result and bank. A bit that travels beside each operation from I or W1 to
 M tells whether the slot took an ``out`` credit. A slot that took one and
-reaches M without a verdict returns it at the next edge. The output queue
-holds ``OUT_DEPTH`` verdicts, the output register O being its head. A
-verdict in M goes straight to O when the queue is empty or O is leaving at
-that edge, and is queued otherwise. Each verdict transferred on the port
+reaches M without a verdict loads its return at edge 7, which the ingress
+counts at edge 8. The output queue holds ``OUT_DEPTH`` verdicts, the output
+register O being its head and 11 entries behind it. A verdict in M goes
+straight to O when nothing is queued behind O and O is empty or leaving at
+that edge, and is queued otherwise, so fresh hits keep their order. Each verdict transferred on the port
 returns its ``out`` credit at that edge. So the returns in one cycle
 number 0 to 2.
 
@@ -271,3 +287,82 @@ the top has 8 x ``fakeram_256x64`` of node memory, four to a bank, node
 ``n`` at macro ``n[9:8]``, row ``n[7:0]``. Every macro sits behind a wrapper,
 and the project simulates with models of its own that keep the macros' pin
 names, because the platform's models OR their writes.
+
+Floorplan
+---------
+
+Slice. The outline is sized from the first synthesis of the slice
+(16,979 cells, 3,245 um2 of standard cells). Scan flops add about 542 um2
+when they replace the plain flops, taps about 70 um2, and the six macros
+take 7,022 um2. At 54% utilization and 1.5:1 upright this gives a core of
+115.9 x 173.9 um (20,150 um2) in a die of 118.0 x 177.1 um. Two stacked
+key macros need 168.2 um of core height, so the planned arrangement fits
+this size.
+
+* The way-0 key macros form a column on the west edge, mirrored so their
+  pins face east, and the way-1 key macros a column on the east edge with
+  their pins facing west. The odd bank is at the south edge and the even
+  bank above it.
+* The two metadata macros stand back to back at the middle of the north
+  edge with their pins facing the key columns.
+* The loop logic is placed between the columns, at the centroid of the
+  six pin edges.
+* All 457 ports are on the south edge on M5, from west to east: lookup,
+  walker, control and scan, verdict, request. This follows the band below.
+* Macro origins sit on a 2.16 um grid so that rows and the macros' M4 pins
+  land on their tracks. Halos are 4 um at the macro sides.
+
+Top. The die is 554.5 x 222.5 um (2.49:1).
+
+* The four slices stand in a row at y = 43.2 um along the north edge, west
+  to east, with 6.8 um channels between them.
+* A band 41.0 um high along the south edge holds the ingress and hash at
+  its west end, the dispatch units below their slices, the walker and the
+  merge at its east end.
+* The eight node macros stand in two columns of four at the east edge (bank
+  0 at x = 514.5 um, bank 1 at x = 535.6 um), with a 19.8 um strip of rows
+  between slice 3 and the node memory.
+* Descriptor, APB, reset and ``pclk`` pins are on the west edge, verdict
+  pins on the east edge, ``clk`` at the south end of the west edge, and the
+  scan pins on the south edge in its west half.
+
+Clocking
+--------
+
+``clk`` enters at the south-west corner. A trunk on upper metal with a
+non-default rule runs east along the band and taps each slice's clock pin
+and the top's leaf clusters. The distances from the clock pin are 103,
+228, 352 and 477 um to the four slice clock pins and up to 752 um to the
+farthest node macro, whose clock pin is at its north-west corner.
+
+Across the hierarchy the insertion delay must be at most 600 ps and the
+skew at most 100 ps. We give the trunk up to 330 ps to the farthest slice
+pin, each slice up to 220 ps inside, and any top sink at most 580 ps, so
+that 20 ps remain for the late derate. Nearer slice taps are delayed to
+match. SRAM clock pins hang on the register tree. ``pclk`` has a small tree
+of its own at the west end.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup at SS 0.63 V 100 C
+     - 1.25 ns period, 40 ps uncertainty, 5% OCV, 10% on the SRAM macros
+       (typical view only)
+   * - hold at FF and every corner
+     - 10 ps uncertainty, 5% OCV
+   * - slice ports
+     - inputs arrive by 60% of the period (750 ps), outputs get 40%
+       (output delay 750 ps)
+   * - crossings
+     - ``set_max_delay`` of at most 1.25 ns with no hold check
+   * - static IR drop per rail
+     - top 2.0%, slice 1.0%, which add to the 3% of the specification
+   * - macro power for IR
+     - 4 mW per 256x128, 2.5 mW per 256x64
+   * - Vt mix
+     - SLVT at most 25% of cells, LVT unrestricted
