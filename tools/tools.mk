@@ -37,3 +37,7 @@ tools-check:
 
 # $(call SIM_RUN,FILELIST,TOP): compile and run one bench from a file list
 SIM_RUN = poppy sim -f $(1) --top $(2)
+
+# $(call SIM_NETLIST_RUN,FILELIST,TOP): compile and run one bench on a gate-level netlist, from X, with the
+# cells' specify blocks off
+SIM_NETLIST_RUN = poppy sim -nospecify -f $(1) --top $(2)
