@@ -340,7 +340,7 @@ def main():
             master = layout.components.get(instance, ("", None))[0]
             if pin == "SI" and instance in scan_flops:
                 found.append((instance, pin))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and instance not in seen:
+            elif re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A" and instance not in seen:
                 seen.add(instance)
                 found.extend(next_stage(instance_nets.get((instance, "Y")), seen))
         return found

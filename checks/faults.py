@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SCAN_FLOP = re.compile(r"^\s*SDF\w+\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+STANDARD_CELL = re.compile(r"^(\s*\w+?_ASAP7_75t_)L(\s)", re.M)
+CONNECTION = r"\.{pin}\(\s*(\\\S+\s+|[^()\s]+)\s*\)"
+
+
+def tie_pin(text, pin, which):
+    """Ties one pin of one scan flop to 0; which is a share of the way through the netlist's scan flops."""
+    flops = list(SCAN_FLOP.finditer(text))
+    if not flops:
+        raise ValueError("the netlist has no scan flops")
+    flop = flops[int(which * (len(flops) - 1))]
+    body, count = re.subn(CONNECTION.format(pin=pin), f".{pin}(1'b0)", flop.group(2))
+    if count != 1:
+        raise ValueError(f"{flop.group(1)} has no {pin} connection")
+    print(f"{pin} of {flop.group(1).strip()} tied to 0")
+    return text[:flop.start(2)] + body + text[flop.end(2):]
+
+
+def more_slvt(text):
+    """Turns every other LVT cell into its SLVT twin."""
+    counter = iter(range(1 << 30))
+    changed = STANDARD_CELL.sub(lambda match: match.group(1) + ("SL" if next(counter) % 2 == 0 else "L")
+                                + match.group(2), text)
+    return changed
+
+
+def move_pin(text, pin, edge):
+    """Moves a pin of a DEF, keeping its shape, to the die's west or north edge."""
+    die = [int(number) for number in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)",
+                                                text).groups()]
+    statement = re.search(r"^\s*- " + re.escape(pin) + r" \+ NET .*?;", text, re.M | re.S)
+    if not statement:
+        raise ValueError(f"the DEF has no pin {pin}")
+    old = statement.group(0)
+    shape = [int(number) for number in
+             re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", old).groups()]
+    place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", old)
+    x, y = int(place.group(2)), int(place.group(3))
+    if edge == "west":
+        x = die[0] - min(shape[0], shape[2])
+    else:
+        y = die[3] - max(shape[1], shape[3])
+    new = old[:place.start()] + f"{place.group(1)} ( {x} {y} )" + old[place.end():]
+    print(f"{pin} moved to ( {x} {y} ) on the {edge} edge")
+    return text.replace(old, new, 1)
+
+
+def force_unknown(text, signal):
+    """Forces a module output to X some cycles after the core reset ends, in a copy of the RTL."""
+    end = text.rindex("endmodule")
+    block = (f"  initial begin\n    wait (rst_n === 1'b1);\n    repeat (20) @(posedge clk);\n"
+             f"    force {signal} = 1'bx;\n  end\n\n")
+    print(f"{signal} forced to X after the core reset")
+    return text[:end] + block + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF or RTL file.")
+    parser.add_argument("fault", choices=["cut-chain", "scan-enable-low", "more-slvt", "move-pin", "force-x"])
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    parser.add_argument("--name", help="the pin or signal to move or force")
+    parser.add_argument("--edge", choices=["west", "north"], default="west")
+    args = parser.parse_args()
+
+    try:
+        text = Path(args.source).read_text()
+        if args.fault == "cut-chain":
+            text = tie_pin(text, "SI", 0.5)
+        elif args.fault == "scan-enable-low":
+            text = tie_pin(text, "SE", 0.25)
+        elif args.fault == "more-slvt":
+            text = more_slvt(text)
+        elif args.fault == "move-pin":
+            text = move_pin(text, args.name, args.edge)
+        else:
+            text = force_unknown(text, args.name)
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
+    Path(args.copy).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.copy).write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,113 @@
+# OWN SIGN-OFF CHECKS
+CHECKS_DIR     := build/checks
+CHECKS_REPORTS := $(CHECKS_DIR)/reports
+
+# Each level is judged on its final netlist and DEF once they exist, and on the placed ones until then.
+SLICE_CHECK_NETLIST ?= $(firstword $(wildcard $(SLICE_DIR)/6_final.v) $(SLICE_DIR)/3_place.v)
+SLICE_CHECK_DEF     ?= $(firstword $(wildcard $(SLICE_DIR)/6_final.def) $(SLICE_DIR)/3_place.def)
+TOP_CHECK_NETLIST   ?= $(firstword $(wildcard $(TOP_DIR)/6_final.v) $(TOP_DIR)/3_place.v)
+TOP_CHECK_DEF       ?= $(firstword $(wildcard $(TOP_DIR)/6_final.def) $(TOP_DIR)/3_place.def)
+
+# The kit's cell models, read where they lie. They cover RVT only; the scan check maps LVT and SLVT onto them.
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# The specification's targets
+SLVT_MAX_SHARE     := 0.25
+SLICE_ASPECT       := 1.5
+SLICE_UTILIZATION  := 0.54
+TOP_ASPECT         := 2.5
+TOP_CHANNEL_UM     := 12
+TOP_WEST_PINS      := 'desc_*' 'apb_*' pclk presetn
+TOP_EAST_PINS      := 'vrd_*'
+TOP_SCAN_PINS      := 'scan_*'
+
+# An outline passes within 5% of its ratio. Utilization may lie from 1 point below to 8 above the target, as in
+# the floorplan check, because the clock tree and repair add cells after placement. The clock pin must lie within
+# 10 um of the corner, measured along the edges.
+ASPECT_TOLERANCE   := 0.05
+UTILIZATION_BAND   := -0.01 0.08
+CLOCK_CORNER_UM    := 10
+
+SCAN_SHIFT = python3 checks/scan_shift.py --kit-cells $(KIT_CELL_MODELS) --models $(SLICE_MODELS) \
+  --sim-cmd '$(call SIM_NETLIST_RUN,{filelist},{top})'
+XPROP = python3 checks/xprop.py --models $(SLICE_MODELS) --sim-cmd '$(call SIM_RUN,{filelist},{top})'
+VT_MIX = python3 checks/vt_mix.py --max-slvt $(SLVT_MAX_SHARE)
+SLICE_OUTLINE = python3 checks/check_outline.py slice --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+  --aspect $(SLICE_ASPECT) --aspect-tolerance $(ASPECT_TOLERANCE) \
+  --utilization $(SLICE_UTILIZATION) --utilization-band $(UTILIZATION_BAND)
+TOP_OUTLINE = python3 checks/check_outline.py top --lefs $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
+  --aspect $(TOP_ASPECT) --aspect-tolerance $(ASPECT_TOLERANCE) \
+  --slice-master $(SLICE) --channel $(TOP_CHANNEL_UM) \
+  --west $(TOP_WEST_PINS) --east $(TOP_EAST_PINS) --south-west $(TOP_SCAN_PINS) \
+  --corner clk --corner-distance $(CLOCK_CORNER_UM)
+CHECK_RTL = $(sort $(SLICE_RTL) $(TOP_RTL))
+
+.PHONY: own-checks check-scan-slice check-scan-top check-xprop check-vt check-outline
+
+own-checks: check-scan-slice check-scan-top check-xprop check-vt check-outline
+
+check-scan-slice:
+	@mkdir -p $(CHECKS_REPORTS)
+	$(SCAN_SHIFT) --netlist $(SLICE_CHECK_NETLIST) --top $(SLICE) --clocks clk \
+	  --work $(CHECKS_DIR)/scan_slice 2>&1 | tee $(CHECKS_REPORTS)/scan_slice.rpt
+
+# The slices' chains run through the slice netlist.
+check-scan-top:
+	@mkdir -p $(CHECKS_REPORTS)
+	$(SCAN_SHIFT) --netlist $(TOP_CHECK_NETLIST) --top $(TOP) --block $(SLICE_CHECK_NETLIST) --clocks clk pclk \
+	  --work $(CHECKS_DIR)/scan_top 2>&1 | tee $(CHECKS_REPORTS)/scan_top.rpt
+
+check-xprop:
+	@mkdir -p $(CHECKS_REPORTS)
+	$(XPROP) --rtl $(CHECK_RTL) --work $(CHECKS_DIR)/xprop 2>&1 | tee $(CHECKS_REPORTS)/xprop.rpt
+
+check-vt:
+	@mkdir -p $(CHECKS_REPORTS)
+	$(VT_MIX) --netlists $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) 2>&1 | tee $(CHECKS_REPORTS)/vt.rpt
+
+check-outline:
+	@mkdir -p $(CHECKS_REPORTS)
+	{ $(SLICE_OUTLINE) --def $(SLICE_CHECK_DEF); slice=$$?; $(TOP_OUTLINE) --def $(TOP_CHECK_DEF); \
+	  exit $$(( slice || $$? )); } 2>&1 | tee $(CHECKS_REPORTS)/outline.rpt
+
+# SELF-TEST
+# Each check is run on a broken copy of its input and must fail with the message that names the fault.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+# $(call expect_failure,NAME,COMMAND,MESSAGE)
+define expect_failure
+	@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "error: $(1): the check passed a broken input"; exit 1; fi
+	@grep -q -e '$(3)' $(SELFTEST_DIR)/$(1).log || \
+	  { echo "error: $(1): the check failed without the message '$(3)'"; tail -n 20 $(SELFTEST_DIR)/$(1).log; exit 1; }
+	@echo "$(1): fails as expected: $$(grep -m 1 -e '$(3)' $(SELFTEST_DIR)/$(1).log)"
+endef
+
+.PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline
+
+checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline
+
+selftest-scan-cut:
+	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
+	$(call expect_failure,scan_cut,$(SCAN_SHIFT) --netlist $(SELFTEST_DIR)/scan_cut/$(SLICE).v --top $(SLICE) \
+	  --clocks clk --work $(SELFTEST_DIR)/scan_cut,is cut after [0-9]* flops)
+
+# An unswitched scan enable leaves the chain intact in structure, so only the simulation can find it.
+selftest-scan-enable:
+	python3 checks/faults.py scan-enable-low $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_enable/$(SLICE).v
+	$(call expect_failure,scan_enable,$(SCAN_SHIFT) --netlist $(SELFTEST_DIR)/scan_enable/$(SLICE).v \
+	  --top $(SLICE) --clocks clk --work $(SELFTEST_DIR)/scan_enable,chain [0-9]* does not return its pattern)
+
+selftest-xprop:
+	python3 checks/faults.py force-x rtl/$(TOP).sv $(SELFTEST_DIR)/xprop/$(TOP).sv --name vrd_valid
+	$(call expect_failure,xprop,$(XPROP) --rtl $(filter-out rtl/$(TOP).sv,$(CHECK_RTL)) \
+	  $(SELFTEST_DIR)/xprop/$(TOP).sv --work $(SELFTEST_DIR)/xprop,^unknown: vrd_valid)
+
+selftest-vt:
+	python3 checks/faults.py more-slvt $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/vt/$(SLICE).v
+	$(call expect_failure,vt,$(VT_MIX) --netlists $(SELFTEST_DIR)/vt/$(SLICE).v,SLVT cells exceed)
+
+selftest-outline:
+	python3 checks/faults.py move-pin $(TOP_CHECK_DEF) $(SELFTEST_DIR)/outline/$(TOP).def --name vrd_valid
+	$(call expect_failure,outline,$(TOP_OUTLINE) --def $(SELFTEST_DIR)/outline/$(TOP).def,\
+	  vrd_valid is not on the east edge)
