@@ -279,7 +279,7 @@ miss with install rights and one pending hit.
 Request queues and stalls
 -------------------------
 
-Each slice holds up to ``REQ_DEPTH`` waiting walk requests (10 in this
+Each slice holds up to ``REQ_DEPTH`` waiting walk requests (12 in this
 revision) with enough left for hits to continue at full rate. Beyond that,
 or when a slice's write buffer or the output queue has no room,
 ``desc_ready`` falls for every slice's traffic, because the slice of a

@@ -278,7 +278,15 @@ edge 9: 8 held, 1 uncharged and 1 more give 10, and ``OUT_DEPTH`` is 12.
 
 Write buffer: ``WB_CREDITS + 1`` = 9 entries of 329 bits.
 
-Request queue: ``LK_CREDITS`` = 17 entries of 167 bits at ``REQ_DEPTH`` = 10.
+Request queue: ``LK_CREDITS`` = 19 entries of 167 bits at ``REQ_DEPTH`` = 12.
+
+``REQ_DEPTH`` is 12, the top of the accepted range of 8 to 12. The first
+synthesis of the slice gave 16,979 cells at ``REQ_DEPTH`` = 10 (run
+``2026-12-20-slice-first-place`` in ``runs/``) against a planned 20,000,
+and each step of ``REQ_DEPTH`` adds about 170 cells, so 12 comes nearest.
+The slice stays below the planned size, and the plan's cell estimate is
+corrected here to about 17,500 cells per slice at synthesis and 9,200 at
+the top, instead of 20,000 and 16,000. Nothing is added to reach a size.
 
 Latency: 8 cycles for a hit, from the table above.
 

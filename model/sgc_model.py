@@ -5,7 +5,7 @@ from pathlib import Path
 # SIZES
 SLICES = 4
 SETS = 512
-REQ_DEPTH = 10
+REQ_DEPTH = 12
 RQ_SKID = 7
 LK_CREDITS = REQ_DEPTH + RQ_SKID
 WB_CREDITS = 8

@@ -13,6 +13,7 @@ package sgc_pkg;
 
   // SIZES
   localparam int SLICES = 4;
+  localparam int SLICE_REQ_DEPTH = 12;
   localparam int WB_CREDITS = 8;
   localparam int RQ_SKID = 7;
   localparam int OUT_DEPTH = 12;

@@ -2,7 +2,7 @@
 module sgc_slice
   import sgc_pkg::*;
 #(
-  parameter int REQ_DEPTH = 10
+  parameter int REQ_DEPTH = SLICE_REQ_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -29,8 +29,7 @@ module sgc_top
 );
 
   // Matches the default of the slice, which is instantiated without an override.
-  localparam int REQ_DEPTH = 10;
-  localparam int LK_CREDITS = REQ_DEPTH + RQ_SKID;
+  localparam int LK_CREDITS = SLICE_REQ_DEPTH + RQ_SKID;
 
   // resets
   logic core_rst_n;

@@ -10,7 +10,7 @@ package sgc_tb_pkg;
   localparam int NODES = 1024;
   localparam int WALK_LEVELS = 12;
   localparam longint HIT_LATENCY = 8;
-  localparam int REQ_DEPTH = 10;
+  localparam int REQ_DEPTH = 12;
 
   localparam bit [1:0] EVENT_DATA = 2'd0;
   localparam bit [1:0] EVENT_OPEN = 2'd1;
