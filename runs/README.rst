@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS with 5%
+OCV and the specification's uncertainty; hold is the worst hold slack at
+the corner the run timed. Placement runs use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``2026-12-20-slice-first-place``
+     - slice
+     - placement
+     - 0
+     - 0
+     - -11 (SS)
+     - 0
+     - not run
+     - 3,245 (synthesis)
+   * - ``2026-12-20-top-first-place``
+     - top
+     - placement
+     - 0 (+161 worst)
+     - 0
+     - -1 (SS)
+     - 0
+     - not run
+     - 2,401
