@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only
+the requirements and the plan, and a second set of cases was raised
+later from the same documents. Each row gives the failing case, its
+severity, the fix now in the Inula-SGC implementation plan or the
+Inula-SGC interface specification, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument, trace cases by their
+file in ``tests/cases``, and the protocol models by their file in
+``model/murphi``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A hit stream to slice 0 meets a walker install at stage R. One of
+       them is lost, so a drain count never reaches zero or a way stays
+       pending.
+     - serious
+     - Nothing stalls after the ingress. A walker operation and a scrub
+       step take an empty ingress slot, and the slice asserts that stage
+       R never gets two operations.
+     - bench ``slots``; slice assertion on ``lk_valid`` and ``wk_valid``
+   * - R2
+     - Three misses to even sets, then more even-set lookups. The
+       two-entry write buffer fills and cannot drain, so a write is lost.
+     - serious
+     - Write credits at the ingress cover every operation in flight. The
+       buffer merges by set and has one entry per credit plus one for the
+       scrub. Stage R preselects the newest copy.
+     - bench ``wbuf``; slice assertion on buffer occupancy;
+       ``sgc_slice_pipe.m``
+   * - R3
+     - With 6 new flows queued and the walker busy, hits to that slice run
+       at about 400 per 1,000 cycles.
+     - serious
+     - The queue holds ``REQ_DEPTH`` requests plus 7 skid entries, derived
+       from the credit round trip in the plan's section Sizes.
+     - bench ``queue``
+   * - R4
+     - The output register and the handshake were counted as one edge, and
+       walk verdicts meeting hits at the merge pushed hits to 10 cycles.
+     - serious
+     - 8 cycles nominal with one spare. Walker operations ride an empty
+       slot through their slice, so the merge sees one verdict a cycle.
+     - bench ``workload`` (``hit_latency_max_cycles``), ``slots``
+   * - R5
+     - Under steady hits the active bank's count never reaches zero, so a
+       node read of that bank never completes.
+     - serious
+     - Node reads and writes address the idle bank only.
+     - bench ``rules``
+   * - R6
+     - A short core reset during a rule load makes the other bank idle, so
+       the rest of the load lands in the running bank.
+     - serious
+     - A core reset sets ``CORE_RESET_SEEN``, and node writes and commits
+       fail until software clears it and reloads.
+     - bench ``core_reset``
+   * - R7
+     - An evicted allowed, established flow leaves its result and state to
+       the denied flow that takes its way.
+     - serious
+     - Allocation writes the whole metadata word, with state new and the
+       default verdict.
+     - bench ``pending`` and ``collisions``; trace cases
+   * - R8
+     - At 117 x 175 um the realistic cell area gives 47 to 50%
+       utilization, not 54%.
+     - serious
+     - The outline is sized from the first synthesis, and the macro
+       arrangement changes if the cells fall short.
+     - floorplan check on the placed slice; first-synthesis record in
+       ``runs/``
+   * - R9
+     - The clock budget gave the trunk 380 ps and aimed at the slice pins,
+       not the farther node macros.
+     - minor
+     - Trunk at most 330 ps to the far slice pin, any top sink at most
+       580 ps, 20 ps kept for the late derate.
+     - flat clock latency script after the tree (not run yet)
+   * - R10
+     - A packet hitting an entry that is both pending and older also got
+       install rights, and its install landed on another flow.
+     - serious
+     - Pending takes precedence and never gets install rights. An install
+       must find its way pending with its own generation, or it is
+       dropped and counted.
+     - bench ``pending``; ``sgc_protocol.m``
+   * - R11
+     - After a commit with ``vrd_ready`` low, verdicts held in the output
+       queue kept the old bank's count up and held node writes.
+     - minor
+     - A descriptor leaves its bank's count when its verdict reaches the
+       merge register. Node accesses to a busy bank now fail at once (see
+       S4).
+     - bench ``backpressure``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Flow A writes set S, another set follows, and flow B reads S two
+       cycles after A. B is in stage R while A is in stage W, so neither
+       the buffer nor the SRAM has A's entry, and B allocates over A.
+     - serious
+     - Stage R compares with stage W as well as the buffer, and takes W
+       first.
+     - bench ``collisions`` (distances 1 to 4); ``sgc_slice_pipe.m``;
+       trace cases
+   * - S2
+     - An APB reset during a commit held by a scrub pass left the request
+       in the core, which later performed it on a half-loaded bank.
+     - serious
+     - The core performs nothing for a request that has fallen. The
+       acknowledge synchronizer resets to 1, so the APB side waits for the
+       core to drop it before a new access.
+     - bench ``apb_reset``
+   * - S3
+     - A core reset shorter than a ``pclk`` period was missed on the APB
+       side, so the sticky bit stayed clear and the load split.
+     - serious
+     - A flag whose reset value is 1 holds the event in the core until the
+       APB side acknowledges it. Open accesses fail while it is set.
+     - bench ``core_reset`` (3-cycle reset)
+   * - S4
+     - With ``vrd_ready`` low and the output queue full, a waiting walk can
+       never finish, so a node write held on the drain count locks the bus.
+     - serious
+     - A node access to a bank that is not drained completes at once with
+       ``apb_pslverr``, and ``CORE_STATUS`` gives a drained bit per bank.
+     - bench ``backpressure``
+   * - S5
+     - A stale hit carrying a close event kept the established state, so
+       with the later feature an allow could outlive the connection.
+     - serious
+     - The state advances on stale and pending hits too, but a pending
+       entry never moves from new to established.
+     - bench ``pending``

@@ -1,0 +1,27 @@
+# SIGN-OFF COMMAND
+# The sign-off command is installed on the machine; only its verdict line and exit code are read here.
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := build/signoff_runs
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench bench-slice bench-top early early-slice early-top ci
+
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_bench
+
+# The slice is judged on its placed database, the top on its synthesized netlist.
+early: early-slice early-top
+
+early-slice: $(SLICE_DIR)/3_place.def
+	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/slice_early
+
+early-top: $(TOP_DIR)/1_synth.v
+	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/top_early
+
+# CONTINUOUS INTEGRATION
+ci: tools-check bench trace slice-ci early
