@@ -371,7 +371,8 @@ traffic.
      - ``COMMIT``
      - write
      - core
-     - any write commits the idle bank. Reads return 0 locally.
+     - any write commits the idle bank; refused with ``apb_pslverr`` and no effect while the idle bank is
+       not drained. Reads return 0 locally.
    * - 0x010
      - ``NODE_ADDR``
      - read, write
@@ -413,7 +414,14 @@ marks it committed, and starts a scrub pass in every slice. Descriptors
 accepted from the next cycle on are stamped with the new generation.
 Descriptors already accepted keep their stamp and are walked in the bank
 that was active when they arrived. A commit waits, with ``apb_pready``
-low, until the previous scrub pass has finished in every slice.
+low, until the previous scrub pass has finished in every slice. A commit
+that finds the idle bank not drained completes at once with
+``apb_pslverr`` and no effect. Without this rule, a walk of an old
+generation held behind ``vrd_ready`` could install its verdict after
+several further commits, and its 4-bit generation would then read as
+current. Software that loads rules as below never meets the refusal,
+because no descriptor of the idle bank's parity is accepted after the bank
+was seen drained.
 
 Software loads a rule set this way: poll ``CORE_STATUS`` until the idle
 bank is drained, write every node of the new tree with ``NODE_ADDR``,
@@ -442,6 +450,8 @@ Concurrent requests
      - ``apb_pslverr``, no effect
    * - ``COMMIT`` during a scrub pass
      - held until the pass ends in every slice, then performed
+   * - ``COMMIT`` against an idle bank that is not drained
+     - ``apb_pslverr``, no effect
    * - a commit and a descriptor in the same cycle
      - the descriptor accepted at the commit's edge has the old generation
    * - verdicts of fresh hits

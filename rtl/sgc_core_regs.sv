@@ -144,8 +144,13 @@ module sgc_core_regs
                 answer = 1'b1;
                 clear = 1'b1;
               end
+              // A commit into a bank that is not drained could let an old walk install a verdict
+              // whose generation later aliases, so it is refused like a node access.
               OP_COMMIT: begin
-                if (all_done) begin
+                if (!node_allowed) begin
+                  answer = 1'b1;
+                  answer_error = 1'b1;
+                end else if (all_done) begin
                   answer = 1'b1;
                   commit = 1'b1;
                 end else begin

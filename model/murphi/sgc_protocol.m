@@ -1,7 +1,7 @@
--- Leaves out: more than one slice and set, the connection state of a way,
--- the contents of the trees (a verdict is named by its flow and generation),
--- the committed flags and the empty-bank verdict, the default verdict of a
--- walk that runs too deep, the drop counter, APB timing and resets.
+-- Leaves out: other slices and sets, the connection state of a way, the
+-- contents of the trees (a verdict is named by its flow and generation), the
+-- committed flags and the empty-bank verdict, walks that run too deep, the
+-- drop counter (a drop is an error here), cycle timing, APB and resets.
 
 const
   FLOW_COUNT: 3;
@@ -530,7 +530,7 @@ begin
   scrub_stepped := false;
 
   -- Nothing depends on a generation but its parity and its distance from
-  -- the others, so fold G back to 0 or 1 to keep equivalent states apart.
+  -- the others. Folding G back to 0 or 1 stores equivalent states once.
   if generation >= 2 then
     shift_generations();
   end;
