@@ -374,3 +374,43 @@ Budgets
      - 4 mW per 256x128, 2.5 mW per 256x64
    * - Vt mix
      - SLVT at most 25% of cells, LVT unrestricted
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` were checked with ``make model`` at
+the smallest sizes where requests collide.
+
+* ``sgc_protocol.m`` holds one slice, one set of two ways, three flows, two
+  walk contexts and short queues, with generations modulo 6 and a stale
+  window of 2. It checks one installer per pending way, that a fresh hit
+  returns the verdict walked for its generation, fresh-hit order, that no
+  node write lands in a bank a walk still reads, that generations never
+  alias, conserved credits and freedom from deadlock. It leaves out the
+  other slices and sets, connection state, tree contents, too-deep walks,
+  cycle timing, APB and resets.
+* ``sgc_slice_pipe.m`` runs the slice pipeline cycle by cycle with the
+  ingress counts, stages R, C and W, P, the write buffer over two
+  single-ported banks, the request queue, walker credits and the scrub. It
+  checks that every operation in stage C sees the newest copy of its set,
+  the buffer and queue bounds, conserved credits and that the pipeline
+  drains. It uses 3 or 4 sets, pools of 1 to 3 credits and a scrub wait of
+  2 cycles, and leaves out the other slices, the output pool, reset, keys
+  and ways.
+
+What the models found:
+
+* Without stage R's comparison with stage W, a lookup two cycles behind a
+  write to the same set reads the old row and allocates over the first
+  flow's pending way. The comparison is in the plan; the bench's
+  ``collisions`` run and the trace case ``same_set_distance`` cover it.
+* A commit accepted while the idle bank still had a walk in flight, held
+  behind ``vrd_ready``, let that walk install after further commits with a
+  generation that then read as fresh. A commit now requires the idle bank
+  to be drained.
+* Three write-credit returns can fall due at one edge. The third is owed
+  to the next edge.
+
+Decisions taken while writing them: a scrub pass is taken as longer than
+any operation's flight from acceptance to stage C, since it covers 512
+sets; and the grant is never set at two consecutive edges.
