@@ -130,6 +130,49 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/sums/3_place | tools-check
 
 $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
 
+# Clock tree: macro clocks hung on the register tree, port budgets read again, repair at SS and FF
+SLICE_CORNERS = FAST_LIB_FILES="$(LIBS_FF)"
+
+$(eval $(call content_sum,$(SLICE_DIR)/sums/4_cts,$(SLICE_DIR)/3_place.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/sums/4_cts | tools-check
+	@mkdir -p $(@D)/logs
+	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/4_cts.log flow/common/cts.tcl > /dev/null
+
+# Global route and repair on its parasitics
+$(eval $(call content_sum,$(SLICE_DIR)/sums/5_1_grt,$(SLICE_DIR)/4_cts.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/sums/5_1_grt | tools-check
+	@mkdir -p $(@D)/logs
+	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_1_grt.log flow/common/global_route.tcl > /dev/null
+
+# Detailed route
+$(eval $(call content_sum,$(SLICE_DIR)/sums/5_2_drt,$(SLICE_DIR)/5_1_grt.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(SLICE_DIR)/5_2_drt.odb: $(SLICE_DIR)/sums/5_2_drt | tools-check
+	@mkdir -p $(@D)/logs
+	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_2_drt.log flow/common/detail_route.tcl > /dev/null
+
+# Fill, final database, DEF, netlist and parasitics
+$(eval $(call content_sum,$(SLICE_DIR)/sums/6_final,$(SLICE_DIR)/5_2_drt.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/sums/6_final | tools-check
+	@mkdir -p $(@D)/logs
+	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/6_final.log flow/common/final.tcl > /dev/null
+
+$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef: $(SLICE_DIR)/6_final.odb ;
+
+# GDS, streamed from the DEF with the platform's layer map and cell layouts. The SRAM models have no
+# layout and stay empty cells.
+CELL_GDS    := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design_def=$< -rd out_gds=$@ -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_files="$(CELL_GDS)" \
+	  -rd empty_cells='fakeram.*' > $(SLICE_DIR)/logs/6_final.gds.log 2>&1 || { tail -n 20 $(SLICE_DIR)/logs/6_final.gds.log; exit 1; }
+	tail -n 1 $(SLICE_DIR)/logs/6_final.gds.log
+
 # Floorplan and scan targets
 $(SLICE_DIR)/reports/check_floorplan.rpt: $(SLICE_DIR)/3_place.def flow/check_floorplan.py $(SLICE_TCL)
 	python3 flow/check_floorplan.py --def $< --lefs $(CELL_LEFS) $(MACRO_LEFS) \
@@ -153,27 +196,52 @@ $(SLICE_DIR)/reports/equivalence.rpt: $(SLICE_DIR)/3_place.v $(SLICE_DIR)/1_synt
 	mv $@.tmp $@
 	tail -n 5 $@
 
+# Static drop of the routed slice at TT, fed at its top supply straps
+$(SLICE_DIR)/reports/6_final.ir.rpt: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef flow/common/ir_drop.tcl $(SLICE_FLOW)/power_settings.tcl
+	LIB_FILES="$(LIBS_TT)" $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/6_final.ir.log flow/common/ir_drop.tcl > /dev/null
+
+# Equivalence of the routed netlist with the RTL
+SLICE_FINAL_EQUIV_DIR = $(realpath $(SLICE_DIR))/equivalence_final
+
+$(SLICE_DIR)/reports/6_final.equivalence.rpt: $(SLICE_DIR)/6_final.v $(SLICE_DIR)/1_synth.v tools/equiv.py | tools-check
+	$(EQUIV) --top $(SLICE) --workdir $(SLICE_FINAL_EQUIV_DIR) --netlist $(realpath $<) \
+	  --stages $(realpath $(SLICE_DIR))/1_synth.stages --libs $(LIBS_SS) --clock clk \
+	  --constant scan_en=0 --remove-port scan_out --sources $(abspath $(SLICE_RTL)) > $@.tmp 2>&1 || \
+	  { tail -n 30 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -n 5 $@
+
 # Abstracts for the top
 $(SLICE_DIR)/abstract/$(SLICE).floorplan.lef: $(SLICE_DIR)/2_2_pdn.odb flow/common/abstract_lef.tcl
 	@mkdir -p $(@D)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_floorplan.log flow/common/abstract_lef.tcl > /dev/null
 
-$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/3_place.odb flow/common/abstract_lef.tcl
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/common/abstract_lef.tcl
 	@mkdir -p $(@D)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null
 
 # One session for each corner, so that each view carries its own clock-to-output.
-$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_SDC_FUNC) flow/common/timing_view.tcl
+$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC_FUNC) flow/common/timing_view.tcl
 	@mkdir -p $(@D)
-	LIB_FILES="$(LIBS_$(shell echo $* | tr a-z A-Z))" VIEW_CORNER=$* VIEW_DB=$< VIEW_LIB=$@ \
+	LIB_FILES="$(LIBS_$*)" VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(SLICE_DIR)/6_final.spef VIEW_LIB=$@ \
 	  $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null
 
-# Picture of the placed slice
-$(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
+# The same views under the names that the top's flow reads
+$(SLICE_DIR)/abstract/$(SLICE)_ss.lib: $(SLICE_DIR)/abstract/$(SLICE)_SS.lib
+	cp $< $@
+$(SLICE_DIR)/abstract/$(SLICE)_tt.lib: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
+	cp $< $@
+$(SLICE_DIR)/abstract/$(SLICE)_ff.lib: $(SLICE_DIR)/abstract/$(SLICE)_FF.lib
+	cp $< $@
+
+# Pictures of the placed and the routed slice
+$(SLICE_DIR)/%.png: $(SLICE_DIR)/%.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(SLICE_DIR)/logs/picture_$*.log 2>&1
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-checks slice-equivalence slice-ci \
-        slice-floorplan-lef slice-abstract slice-picture slice-clean
+        slice-cts slice-grt slice-drt slice-final slice-gds slice-ir slice-final-equivalence \
+        slice-floorplan-lef slice-abstract slice-picture \
+        slice-signoff-timing slice-signoff-layout slice-signoff-decks slice-clean
 slice-synth: $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_1_floorplan.odb
 slice-pdn: $(SLICE_DIR)/2_2_pdn.odb
@@ -181,14 +249,31 @@ slice-place: $(SLICE_DIR)/3_place.odb
 slice-checks: $(SLICE_DIR)/reports/check_floorplan.rpt $(SLICE_DIR)/reports/3_place.shift.timing.rpt
 slice-equivalence: $(SLICE_DIR)/reports/equivalence.rpt
 slice-ci: slice-place slice-checks slice-equivalence
+slice-cts: $(SLICE_DIR)/4_cts.odb
+slice-grt: $(SLICE_DIR)/5_1_grt.odb
+slice-drt: $(SLICE_DIR)/5_2_drt.odb
+slice-final: $(SLICE_DIR)/6_final.odb
+slice-gds: $(SLICE_DIR)/6_final.gds
+slice-ir: $(SLICE_DIR)/reports/6_final.ir.rpt
+slice-final-equivalence: $(SLICE_DIR)/reports/6_final.equivalence.rpt
 slice-floorplan-lef: $(SLICE_DIR)/abstract/$(SLICE).floorplan.lef
-slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef $(foreach corner,ss tt ff,$(SLICE_DIR)/abstract/$(SLICE)_$(corner).lib)
-slice-picture: $(SLICE_DIR)/3_place.png
+slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef \
+  $(foreach corner,SS TT FF ss tt ff,$(SLICE_DIR)/abstract/$(SLICE)_$(corner).lib)
+slice-picture: $(SLICE_DIR)/3_place.png $(SLICE_DIR)/6_final.png
+
+# Sign-off subsets of the routed slice, each in a folder of its own
+SLICE_SIGNOFF = signoff run signoff/$(SLICE).toml
+slice-signoff-timing: $(SLICE_DIR)/6_final.def
+	$(SLICE_SIGNOFF) --only slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions --out build/so_slice_timing
+slice-signoff-layout: $(SLICE_DIR)/6_final.def
+	$(SLICE_SIGNOFF) --only placement,macros,grid,routing,antenna --out build/so_slice_layout
+slice-signoff-decks: $(SLICE_DIR)/6_final.gds
+	$(SLICE_SIGNOFF) --only drc,lvs --out build/so_slice_decks
 slice-clean:
 	rm -rf $(SLICE_DIR)
 
 .PHONY: all
-all: slice-ci slice-abstract slice-picture
+all: slice-ci slice-gds slice-abstract slice-picture
 
 # Targets of other levels and parts
 -include flow/top/top.mk

@@ -38,3 +38,23 @@ proc place_south_pins {ports layer x_start x_end} {
       -location [list [ord::dbu_to_microns $track] 0] -force_to_die_boundary
   }
 }
+
+# PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis (the scan enable) and clocks. Every other port that
+# does not meet exactly one buffer gets a buffer of its own.
+proc buffer_unbuffered_ports {buffer_cell skip} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skip} continue
+    set terms [$net getITerms]
+    if {[llength $terms] == 1} {
+      set master [[[lindex $terms 0] getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]]} continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell
+    incr buffered
+  }
+  puts "pins: $buffered more ports buffered"
+}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $common_flow/scan.tcl
+source $common_flow/pins.tcl
 source $design_flow/place_settings.tcl
 
 read_db $results/2_2_pdn.odb
@@ -18,6 +19,10 @@ scan_stitch_chains $scan_chains
 global_placement -density $place_density -timing_driven -incremental -random_seed $place_seed
 estimate_parasitics -placement
 report_stage_timing 3_place_global
+
+# PORT BUFFERS
+buffer_ports
+buffer_unbuffered_ports $port_buffer $port_buffer_skip
 
 # REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -11,6 +11,7 @@ proc report_design_area_summary {stage} {
   set flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -51,4 +52,70 @@ proc report_stage_timing {stage {paths 20}} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 >> $file
   report_checks -path_delay min -group_path_count 5 -format end >> $file
   puts "timing of $stage: wns [format %.1f [sta::worst_slack_cmd max]] tns [format %.1f [sta::total_negative_slack_cmd max]]"
+}
+
+# The late rising-edge arrivals at the registers' clock pins in a corner, macros and clock gates left out.
+proc register_clock_arrivals {scene} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    with_output_to_variable report { report_arrival -scene $scene -digits 2 $pin }
+    if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
+      lappend arrivals $late
+    }
+  }
+  return $arrivals
+}
+
+# Insertion delay, skew and cells of the clock tree, at each corner.
+proc report_clock_tree {stage} {
+  set file $::reports/$stage.clock.rpt
+  close [open $file w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set arrivals [lsort -real [register_clock_arrivals $name]]
+    set channel [open $file a]
+    puts $channel [format "Corner %s: %d registers, insertion delay %.1f to %.1f ps, mean %.1f ps" $name \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / max([llength $arrivals], 1)}]]
+    close $channel
+    report_clock_latency -scenes $name -digits 1 >> $file
+    report_clock_skew -setup -scenes $name -digits 1 >> $file
+    report_clock_skew -hold -scenes $name -digits 1 >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  set buffers 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      incr buffers
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set file_id [open $file a]
+  puts $file_id [format "clock buffers %d, %.1f um2" $buffers $area]
+  close $file_id
+  puts [exec cat $file]
+}
+
+# Worst setup and hold slack of each corner, then the ends nearest to missing hold at each.
+proc report_corner_timing {stage} {
+  set file [open $::reports/$stage.corners.rpt w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $name] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      puts $file [format "%-4s %-6s worst slack %s" $name $check $slack]
+    }
+  }
+  close $file
+  puts [exec cat $::reports/$stage.corners.rpt]
+  foreach scene [sta::scenes] {
+    report_checks -path_delay min -scenes [$scene name] -group_path_count 10 -format end >> $::reports/$stage.corners.rpt
+  }
 }

@@ -5,8 +5,19 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# A stage that repairs hold loads the fast corner beside the slow one.
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners ss ff
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set design $::env(DESIGN)

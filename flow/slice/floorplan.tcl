@@ -47,7 +47,7 @@ set meta_height [ord::dbu_to_microns [[[ord::get_db] findMaster $meta_master] ge
 set meta_width [ord::dbu_to_microns [[[ord::get_db] findMaster $meta_master] getWidth]]
 set middle [expr {($core_west + $core_east) / 2}]
 set meta_west_x [expr {$core_west + [snap_down [expr {$middle - $meta_width - $core_west}] 0.054]}]
-set meta_east_x [expr {$core_west + [snap_up [expr {$meta_west_x + $meta_width - $core_west}] 0.054]}]
+set meta_east_x [expr {$core_west + [snap_up [expr {$meta_west_x + $meta_width + $macro_gap - $core_west}] 0.054]}]
 set meta_y [snap_down [expr {$core_north - $meta_height}] $macro_grid]
 
 place_fixed_macro [find_macro $meta_master $meta_even] $meta_west_x $meta_y $meta_even_orientation

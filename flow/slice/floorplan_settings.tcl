@@ -29,6 +29,8 @@ set key_way1_even_orientation R0
 set key_way1_odd_orientation R0
 set meta_even_orientation R0
 set meta_odd_orientation MY
+# The metadata pair stands at least one M4 spacing apart, since their M4 obstructions fill the macros.
+set macro_gap 0.048
 # Rows stop 4 um short of the macros' sides, which keeps cells clear of the pin escapes on the pin edges.
 set macro_row_halo_x 4.0
 set macro_row_halo_y 0.54

@@ -16,3 +16,7 @@ set scan_chains {
   {scan_in[2] scan_out[2] clk}
   {scan_in[3] scan_out[3] clk}
 }
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+set port_buffer_skip {clk}
