@@ -333,6 +333,8 @@ module sgc_tb;
     int traffic_sent = 0;
     int traffic_running = 0;
     sgc_window last_window = null;
+    longint commit_cycle = -1;       // window start of the last performed commit
+    int commit_releases = 0;
     int apb_lock = 0;
     bit apb_reset_grace = 0;         // the access right after an APB reset may wait for the synchronizer
 
@@ -547,7 +549,9 @@ module sgc_tb;
       apb_lock++;
       apb_post_write = write;
       apb_post_address = address;
-      apb_post_data = write ? data : rng.next();
+      // A read drives noise on apb_pwdata whose low bits never equal NODE_ADDR, so that a stray load
+      // of that register shows at the next read-back.
+      apb_post_data = write ? data : (rng.next() & 32'hFFFF_FC00) | {22'b0, ~shadow_node_addr[9:0]};
       apb_post_limit = wait_limit;
       apb_done = 0;
       apb_posted = 1;
@@ -643,6 +647,11 @@ module sgc_tb;
         else sb.probe_close(probes[bank], value[CORE_DRAINED + bank]);
       end
       if (apb_aborted || error) return;
+      if (value[15:9] != '0 || value[31:19] != '0)
+        sb.fail($sformatf("CORE_STATUS %h has reserved bits set", value));
+      if (commit_cycle >= 0 && commit_releases == core_releases && cycle - commit_cycle < SCRUB_MIN_PASS &&
+          !value[CORE_SCRUBBING])
+        sb.fail($sformatf("CORE_STATUS shows no scrub pass %0d cycles after a commit", cycle - commit_cycle));
       if (sb.window == null || !sb.window.open) begin
         if (value[3:0] != model.gen) sb.fail($sformatf("CORE_STATUS generation %0d, expected %0d", value[3:0], model.gen));
         if (value[CORE_COMMITTED] != model.committed[0] || value[CORE_COMMITTED + 1] != model.committed[1])
@@ -755,6 +764,7 @@ module sgc_tb;
       error = 0;
       if (!model.node_known[1 - int'(model.gen[0])][index]) return;
       reg_write(ADDR_NODE_ADDR, 32'(index) | (rng.next() & 32'hFFFF_FC00), error);
+      reg_read(ADDR_NODE_ADDR, value, error);
       node_cmd(NODE_CMD_READ, error);
       if (error) return;
       reg_read(ADDR_NODE_DATA_LO, value, error);
@@ -801,7 +811,7 @@ module sgc_tb;
 
     // Queued descriptors are sent first, so every descriptor accepted in the window was chosen with
     // the window's scrub hazards known.
-    task automatic commit(output bit error);
+    task automatic commit(output bit error, input bit idle_busy = 0);
       bit [31:0] unused;
       bit refuse = reset_unseen;
       sgc_window w;
@@ -812,9 +822,17 @@ module sgc_tb;
       last_window = w;
       apb_transfer(1'b1, ADDR_COMMIT, rng.next(), unused, error, COMMIT_WAIT_LIMIT);
       if (apb_aborted) return;
-      if (refuse || reset_unseen) expect_reset_refusal("COMMIT", error);
+      if (idle_busy) begin
+        if (!error || apb_waits > 8)
+          sb.fail($sformatf("COMMIT against an idle bank that was not drained: pslverr %0d after %0d wait states", error,
+                            apb_waits));
+      end else if (refuse || reset_unseen) expect_reset_refusal("COMMIT", error);
       else if (error) sb.fail("COMMIT answered with apb_pslverr");
       sb.commit_close(w, !error);
+      if (!error) begin
+        commit_cycle = w.start;
+        commit_releases = core_releases;
+      end
     endtask
 
     task automatic finish_test();
@@ -837,6 +855,19 @@ module sgc_tb;
       return tree;
     endfunction
 
+    // Walks of open events read twelve nodes, all other walks two.
+    function automatic sgc_tree tree_by_event(int load);
+      sgc_tree tree = new($sformatf("by-event-%0d", load));
+      int base = 300 + (load * 37) % 500;
+      tree.put(0, node_test(0, 15, base, base + 1, 16'h0300, 16'h0100));
+      tree.put(base, node_leaf(leaf_result(load, 60)));
+      for (int level = 2; level <= 11; level++)
+        tree.put(base + level - 1, node_test(0, 2, base + level, base + level, 16'h0000, 16'h0000));
+      tree.put(base + 11, node_leaf(leaf_result(load, 61)));
+      tree.put(marker_node(load), marker_data(load));
+      return tree;
+    endfunction
+
     // Reserved bits of tests and unused bits of leaves are set, which walks must ignore.
     function automatic sgc_tree tree_with_junk(sgc_tree plain);
       sgc_tree tree = new({plain.name, "-junk"});
@@ -848,6 +879,29 @@ module sgc_tb;
       end
       return tree;
     endfunction
+
+    // Walks queued before a commit use the old bank, which then refuses node writes. NODE_ADDR points
+    // at a leaf in the macro that those walks read, so a host port left enabled on the old bank after
+    // the commit would hand that leaf to them.
+    task automatic commit_across_walks(sgc_tree old_rules);
+      bit error;
+      int leaf = -1;
+      foreach (old_rules.nodes[index]) if (index < 256 && old_rules.nodes[index][63]) leaf = index;
+      traffic_pause++;
+      wait_sent();
+      reg_write(ADDR_NODE_ADDR, 32'(leaf), error);
+      reg_write(ADDR_NODE_DATA_LO, 32'hBAD0_0001, error);
+      reg_write(ADDR_NODE_DATA_HI, 32'hBAD0_0002, error);
+      for (int i = 0; i < 44; i++) void'(send(lone_flow(i % SLICES), EVENT_OPEN, 0, "before commit"));
+      wait_sent();
+      commit(error);
+      traffic_pause--;
+      node_cmd(NODE_CMD_WRITE, error);
+      if (!error) sb.fail("NODE_CMD write right after the commit found the old bank drained with its walks queued");
+      wait_idle_drained();
+      node_check(leaf, error);
+      if (error) sb.fail("NODE_CMD read of the drained idle bank refused");
+    endtask
 
     // TESTS
     task automatic test_workload();
@@ -1024,10 +1078,14 @@ module sgc_tb;
       bit [127:0] kept [$];
       bit [127:0] aged [$];
       sgc_txn returns [$];
+      sgc_txn stale_hits [$];
+      sgc_txn fresh_hits [$];
+      sgc_tree first_rules = tree_chain12(1);
+      sgc_tree second_rules = tree_standard(2);
       bit error;
       bit [31:0] value;
       deadline_ns = 500_000;
-      bring_up(tree_chain12(1));
+      bring_up(first_rules);
       make_residents(residents, 48);
       establish(residents);
       pool = residents;
@@ -1037,47 +1095,39 @@ module sgc_tb;
         traffic(100000, 10, 5, 0);
       join_none
       repeat (50) @(posedge clk);
-      load_rules(tree_standard(2));
+      load_rules(second_rules);
       for (int i = 0; i < 4; i++) begin
         int index = i == 0 ? 0 : i == 1 ? marker_node(2) : 16 + (2 * 53) % 900 + i;
         node_check(index, error);
       end
 
-      // walks queued before the commit use the old bank, which then refuses node writes
-      traffic_pause++;
-      wait_sent();
-      reg_write(ADDR_NODE_ADDR, 32'(marker_node(1)), error);
-      reg_write(ADDR_NODE_DATA_LO, 32'hBAD0_0001, error);
-      reg_write(ADDR_NODE_DATA_HI, 32'hBAD0_0002, error);
-      for (int i = 0; i < 44; i++) void'(send(lone_flow(i % SLICES), EVENT_OPEN, 0, "before commit"));
-      wait_sent();
-      commit(error);
-      traffic_pause--;
-      node_cmd(NODE_CMD_WRITE, error);
-      if (!error) sb.fail("NODE_CMD write right after the commit found the old bank drained with its walks queued");
-      wait_idle_drained();
-      node_check(marker_node(1), error);
-      if (error) sb.fail("NODE_CMD read of the drained idle bank refused");
-
-      // second load and commit under traffic
+      // walks queued across the commits into either bank
+      commit_across_walks(first_rules);
       wait_scrub_done();
       load_rules(tree_standard(3));
-      commit(error);
+      commit_across_walks(second_rules);
       wait_scrub_done();
       repeat (1500) @(posedge clk);
       traffic_stop = 1;
       wait_quiet();
 
       // entries age out, and the generation wraps
-      make_residents(kept, 8);
+      // Every slice sees a stale hit one generation back and a fresh hit at each of the 16 stored generations.
+      for (int i = 0; i < 8; i++) kept.push_back(lone_flow(i % SLICES));
       make_residents(aged, 8);
       establish(kept);
       establish(aged);
       for (int round = 1; round <= 17; round++) begin
         commit(error);
         wait_scrub_done();
-        foreach (kept[i]) void'(send(kept[i], EVENT_DATA, 0, "kept flow"));
+        stale_hits.delete();
+        fresh_hits.delete();
+        foreach (kept[i]) stale_hits.push_back(send(kept[i], EVENT_DATA, 0, "kept flow"));
         wait_quiet();
+        foreach (kept[i]) fresh_hits.push_back(send(kept[i], EVENT_DATA, 0, "kept flow again"));
+        wait_quiet();
+        foreach (stale_hits[i]) expect_outcome(stale_hits[i], HIT_STALE);
+        foreach (fresh_hits[i]) expect_outcome(fresh_hits[i], HIT_FRESH);
         if (round == 8) begin
           foreach (aged[i]) returns.push_back(send(aged[i], EVENT_DATA, 0, "aged flow"));
           wait_quiet();
@@ -1095,6 +1145,16 @@ module sgc_tb;
       reg_read(12'hFFC, value, error);
       reg_write(ADDR_NODE_ADDR | 12'h3, 32'h2A5, error);
       reg_read(ADDR_NODE_ADDR | 12'h1, value, error);
+
+      // NODE_ADDR read back after accesses to other registers
+      reg_read(ADDR_STATUS, value, error);
+      reg_write(ADDR_NODE_DATA_LO, 32'h0000_0155, error);
+      reg_read(ADDR_CTRL, value, error);
+      reg_read(ADDR_NODE_ADDR, value, error);
+      reg_write(ADDR_CTRL, 32'h0000_03FF, error);
+      reg_read(ADDR_NODE_ADDR, value, error);
+      read_core_status(value, error);
+      reg_read(ADDR_NODE_ADDR, value, error);
       reg_write(ADDR_NODE_DATA_HI | 12'h2, 32'h0BAD_CAFE, error);
       reg_read(ADDR_NODE_DATA_HI, value, error);
       reg_write(ADDR_CTRL, 32'h1, error);
@@ -1146,6 +1206,7 @@ module sgc_tb;
       idle_bank = 1 - int'(model.gen[0]);
       read_core_status(value, error);
       if (value[CORE_DRAINED + idle_bank]) sb.fail("old bank reported drained while its walks could not finish");
+      commit(error, 1);
       node_write(marker_node(1), 64'hBAD1_BAD1_BAD1_BAD1, error);
       if (apb_waits > 8) sb.fail($sformatf("NODE_CMD to a busy bank waited %0d cycles", apb_waits));
       if (!error) sb.fail("NODE_CMD write to a bank that was not drained completed without apb_pslverr");
@@ -1305,6 +1366,7 @@ module sgc_tb;
       join_none
       repeat (100) @(posedge clk);
       commit(error);
+      wait_idle_drained();
       fork
         commit(error);
       join_none
@@ -1356,6 +1418,10 @@ module sgc_tb;
       establish(flows);
       read_core_status(value, error, 1);
       if (!value[CORE_EMPTY_BANK]) sb.fail("EMPTY_BANK not set after walks in a bank never committed");
+
+      // every other bit written, then EMPTY_BANK
+      clear_sticky(~(32'h1 << CORE_EMPTY_BANK));
+      read_core_status(value, error, 1);
       clear_sticky(32'h1 << CORE_EMPTY_BANK);
       read_core_status(value, error, 1);
 
@@ -1375,6 +1441,10 @@ module sgc_tb;
       establish(flows);
       read_core_status(value, error, 1);
       if (!value[CORE_TOO_DEEP]) sb.fail("TOO_DEEP not set after walks past twelve levels");
+
+      // every other bit written, then TOO_DEEP
+      clear_sticky(~(32'h1 << CORE_TOO_DEEP));
+      read_core_status(value, error, 1);
       clear_sticky(32'h1 << CORE_TOO_DEEP);
       read_core_status(value, error, 1);
 
@@ -1400,10 +1470,18 @@ module sgc_tb;
     endtask
 
     task automatic test_slots();
-      localparam int SATURATED_CYCLES = 4000;
+      localparam int SATURATED_CYCLES = 6000;
+      localparam int MISS_SPACING = 4;
+      localparam int MISS_BURST = 10;          // packets of each new flow
+      localparam int SLOT_LATENCY = 16;        // slot to step, request to slot, and one grant
       bit [127:0] residents [$];
+      bit [127:0] hot [$];
+      bit [127:0] homes [$];
+      bit [127:0] flow;
       bit error;
       int scrub_slots;
+      longint gap;
+      longint widest = 0;
       bit [127:0] newcomers [$];
       sgc_txn opened [$];
       sgc_txn followers [$];
@@ -1428,22 +1506,48 @@ module sgc_tb;
       wait_quiet();
       foreach (followers[i]) expect_outcome(followers[i], HIT_FRESH);
 
-      // scrub steps under a saturating stream of fresh hits take one slot per starved interval
-      load_rules(tree_standard(2));
+      // scrub steps under a saturating stream take one slot per starved interval
+      // Every fourth descriptor belongs to a flow of the slice that is replaced every ten packets. Its
+      // open event takes a twelve-level walk and its pending hits take two-level walks, so walker grants
+      // come every few cycles and some slots fall due in the cycle of a grant. Pending hits write
+      // nothing, and the hot flows sit in the other bank, so no slot is lost for want of a credit.
+      load_rules(tree_by_event(2));
       commit(error);
-      for (int i = 0; i < 8; i++) void'(send(residents[i], EVENT_DATA, 0, "refresh"));
+      foreach (residents[i]) if (key_set(residents[i]) % 2 == 0 && hot.size() < 8) hot.push_back(residents[i]);
+      foreach (hot[i]) void'(send(hot[i], EVENT_DATA, 0, "refresh"));
       wait_quiet();
+      while (homes.size() < 4) begin
+        bit [127:0] key = lone_flow(slice);
+        if (key_set(key) % 2 == 1) homes.push_back(key);
+      end
       sb.watch_slots = 1;
-      for (int i = 0; i < SATURATED_CYCLES; i++) void'(send(residents[i % 8], EVENT_DATA, 0, "saturating hit"));
+      for (int i = 0; i < SATURATED_CYCLES; i++) begin
+        int packet = i / MISS_SPACING;
+        if (i % MISS_SPACING != MISS_SPACING - 1)
+          void'(send(hot[i % hot.size()], EVENT_DATA, 0, "saturating hit"));
+        else if (packet % MISS_BURST == 0) begin
+          flow = flow_in_set_of(homes[(packet / MISS_BURST) % homes.size()]);
+          void'(send(flow, EVENT_OPEN, 0, "slow install"));
+        end else void'(send(flow, EVENT_DATA, 0, "next packet"));
+      end
       wait_quiet();
       sb.watch_slots = 0;
       scrub_slots = sb.audit_slots(1);
-      if (sb.verbose) $display("BENCH INFO %0d scrub slots in %0d cycles of fresh hits", scrub_slots, SATURATED_CYCLES);
+      foreach (sb.empty_slots[i]) if (i > 0) begin
+        gap = sb.empty_slots[i] - sb.empty_slots[i - 1];
+        if (gap > widest) widest = gap;
+        if (sb.verbose) $display("BENCH INFO scrub slot at cycle %0d, %0d after the last", sb.empty_slots[i], gap);
+      end
+      if (widest > SCRUB_WAIT + SLOT_LATENCY)
+        sb.fail($sformatf("%0d cycles between two scrub slots under full traffic, at most %0d expected", widest,
+                          SCRUB_WAIT + SLOT_LATENCY));
+      if (widest < SCRUB_WAIT)
+        sb.fail("stimulus left free slots in the saturating stream, so the slice never starved");
+      if (sb.verbose) $display("BENCH INFO %0d scrub slots in %0d cycles of full traffic", scrub_slots, SATURATED_CYCLES);
       if (scrub_slots == 0)
-        sb.fail($sformatf("no scrub slot in %0d cycles of fresh hits, so a pass would never end under full traffic",
-                          SATURATED_CYCLES));
-      if (scrub_slots > 4 * (SATURATED_CYCLES / 256 + 1))
-        sb.fail($sformatf("%0d empty slots in %0d cycles of fresh hits during a scrub pass", scrub_slots,
+        sb.fail($sformatf("no scrub slot in %0d cycles of full traffic, so a pass would never end", SATURATED_CYCLES));
+      if (scrub_slots > 4 * (SATURATED_CYCLES / SCRUB_WAIT + 1))
+        sb.fail($sformatf("%0d empty slots in %0d cycles of full traffic during a scrub pass", scrub_slots,
                           SATURATED_CYCLES));
       wait_scrub_done();
       finish_test();

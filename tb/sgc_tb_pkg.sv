@@ -11,6 +11,8 @@ package sgc_tb_pkg;
   localparam int WALK_LEVELS = 12;
   localparam longint HIT_LATENCY = 8;
   localparam int REQ_DEPTH = 12;
+  localparam int SCRUB_WAIT = 256;            // cycles without a step before a slice asks for a slot
+  localparam int SCRUB_MIN_PASS = 512;        // one step per set, at most one step per cycle
 
   localparam bit [1:0] EVENT_DATA = 2'd0;
   localparam bit [1:0] EVENT_OPEN = 2'd1;
@@ -593,6 +595,7 @@ package sgc_tb_pkg;
     bit watch_slots = 0;
     sgc_txn verdict_at [longint];
     longint ready_low_edges [$];
+    longint empty_slots [$];          // unexplained cycles of the last audit
 
     function new(sgc_model model);
       this.model = model;
@@ -984,11 +987,13 @@ package sgc_tb_pkg;
     // unless the caller expects scrub slots among them.
     function int audit_slots(bit scrub_slots_allowed = 0);
       int unexplained = 0;
+      empty_slots.delete();
       foreach (ready_low_edges[i]) begin
         longint slot = ready_low_edges[i];
         if (!verdict_at.exists(slot + HIT_LATENCY) || verdict_at[slot + HIT_LATENCY].outcome == HIT_FRESH ||
             !verdict_at[slot + HIT_LATENCY].seen_exact) begin
           unexplained++;
+          empty_slots.push_back(slot);
           if (!scrub_slots_allowed) fail($sformatf("desc_ready was low at cycle %0d, which carried no walker operation", slot));
         end
       end
