@@ -64,6 +64,6 @@ The lines and branches not covered are:
   bench tests the refused node write and commit, not the refused read);
 * the default arms of the core's operation decode and state machine, which
   the APB side never reaches;
-* a held commit that stays held while the scrub pass runs (reachable, not
-  yet timed so by the bench);
+* a held commit performed when the scrub pass ends (reachable; the only
+  held commit in the bench is cancelled by an APB reset);
 * the drop counter's increment, which needs an install drop.
