@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_spare"]
+reason = "reserved input for the planned functional change; the base revision ties it low at the top and does not read it"
