@@ -41,3 +41,7 @@ SIM_RUN = poppy sim -f $(1) --top $(2)
 # $(call SIM_NETLIST_RUN,FILELIST,TOP): compile and run one bench on a gate-level netlist, from X, with the
 # cells' specify blocks off
 SIM_NETLIST_RUN = poppy sim -nospecify -f $(1) --top $(2)
+
+# Settings of the place-and-route tool's own, reached by the flow's stages through procedures
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
