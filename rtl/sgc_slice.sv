@@ -319,13 +319,28 @@ module sgc_slice
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (slice_rst_n !== 1'b1) !(lk_valid && wk_valid))
+  // Simulation may start from a random state, so the checks begin once the reset has been held for
+  // eight cycles, which flushes random values out of the reset's own registers too.
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (slice_rst_n != 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || slice_rst_n !== 1'b1) !(lk_valid && wk_valid))
     else $error("lookup and walker operation at stage R together");
 
-  assert property (@(posedge clk) disable iff (slice_rst_n !== 1'b1) !(clearing && r_valid))
+  assert property (@(posedge clk) disable iff (!checks_armed || slice_rst_n !== 1'b1) !(clearing && r_valid))
     else $error("operation during the reset clearing");
 
-  assert property (@(posedge clk) disable iff (slice_rst_n !== 1'b1) !(bank_read[0] && bank_write[0]) && !(bank_read[1] && bank_write[1]))
+  assert property (@(posedge clk) disable iff (!checks_armed || slice_rst_n !== 1'b1) !(bank_read[0] && bank_write[0]) && !(bank_read[1] && bank_write[1]))
     else $error("bank read and written in one cycle");
 
 endmodule

@@ -93,13 +93,28 @@ module sgc_slice_reqq
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !send && count == COUNT_BITS'(ENTRIES)))
+  // Simulation may start from a random state, so the checks begin once the reset has been held for
+  // eight cycles, which flushes random values out of the reset's own registers too.
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n != 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(push && !send && count == COUNT_BITS'(ENTRIES)))
     else $error("request queue occupancy above its depth");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rq_valid |-> $past(credits) != '0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) rq_valid |-> $past(credits) != '0)
     else $error("rq_valid without a walker credit");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rq_credit && !send && credits == CREDIT_BITS'(WALKER_BUFFER)))
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(rq_credit && !send && credits == CREDIT_BITS'(WALKER_BUFFER)))
     else $error("walker credit returned beyond its buffer");
 
 endmodule

@@ -184,10 +184,25 @@ module sgc_slice_wbuf
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(w_write && !merge && valid == '1))
+  // Simulation may start from a random state, so the checks begin once the reset has been held for
+  // eight cycles, which flushes random values out of the reset's own registers too.
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n != 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(w_write && !merge && valid == '1))
     else $error("write buffer occupancy above its depth");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(r_match) && $onehot0(w_match))
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot0(r_match) && $onehot0(w_match))
     else $error("write buffer holds one set twice");
 
 endmodule
