@@ -395,6 +395,17 @@ module sgc_tb;
       return key_place(flow_key(rng), key_slice(key), key_set(key));
     endfunction
 
+    // Another flow of the same set whose first walk in the current bank sets the given verdict bit.
+    function automatic bit [127:0] flow_with_verdict_bit(bit [127:0] key, int bit_index);
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        bit [127:0] candidate = flow_in_set_of(key);
+        walk_t walked = model.walk(model.gen, candidate, {flow_class(candidate), EVENT_OPEN}, model.committed[model.gen[0]]);
+        if (walked.result[bit_index]) return candidate;
+      end
+      sb.fail($sformatf("stimulus found no flow with verdict bit %0d", bit_index));
+      return flow_in_set_of(key);
+    endfunction
+
     function automatic bit set_busy(int slice, int set);
       foreach (desc_queue[i]) if (key_slice(desc_queue[i].key) == slice && key_set(desc_queue[i].key) == set) return 1;
       if (offered != null && key_slice(offered.key) == slice && key_set(offered.key) == set) return 1;
@@ -1063,6 +1074,22 @@ module sgc_tb;
         second = send(b, EVENT_OPEN, 0, "flow B at S");
         wait_quiet();
         void'(check_distance(first, second, 2));
+        if (second.processed && second.way != 1) sb.fail($sformatf("%s should take way 1", second.describe()));
+        first = send(a, EVENT_DATA, 0, "flow A again");
+        second = send(b, EVENT_DATA, 0, "flow B again");
+        wait_quiet();
+        expect_outcome(first, HIT_FRESH);
+        expect_outcome(second, HIT_FRESH);
+      end
+
+      // installed verdicts with high bits set in way 1 of every slice
+      for (int s = 0; s < SLICES * 2; s++) begin
+        a = s < SLICES ? lone_flow(s, 1) : lone_flow(s - SLICES);
+        b = flow_with_verdict_bit(a, 22 + s % 2);
+        void'(send(a, EVENT_OPEN, 0, "flow A"));
+        wait_quiet();
+        second = send(b, EVENT_OPEN, 0, "flow B");
+        wait_quiet();
         if (second.processed && second.way != 1) sb.fail($sformatf("%s should take way 1", second.describe()));
         first = send(a, EVENT_DATA, 0, "flow A again");
         second = send(b, EVENT_DATA, 0, "flow B again");

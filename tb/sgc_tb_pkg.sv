@@ -154,9 +154,10 @@ package sgc_tb_pkg;
     return {1'b0, less_equal, 4'(offset), 10'(if_false), 10'(if_true), reserved, mask, value};
   endfunction
 
-  // Every load carries its number in the rule identifier, so verdicts of two loads never agree.
+  // The rule identifier holds the leaf and the load scrambled by the leaf, so verdicts of two loads
+  // never agree and the upper verdict bits are set even by low load numbers.
   function automatic bit [23:0] leaf_result(int load, int leaf);
-    bit [15:0] rule = {8'(load), 8'(leaf)};
+    bit [15:0] rule = {8'(load) ^ 8'(leaf * 75), 8'(leaf)};
     bit [4:0] qos = 5'(leaf * 7 + load);
     return {rule, qos, 1'(leaf % 5 == 2), 1'(leaf % 3 == 1), 1'(leaf % 4 != 3)};
   endfunction
@@ -175,7 +176,9 @@ package sgc_tb_pkg;
     int base = 16 + (load * 53) % 900;
     tree.put(0,         node_test(0, 12, base + 2, base + 1, 16'h00FF, 16'h0006));
     tree.put(base + 1,  node_test(1, 10, base + 4, base + 3, 16'hFFFF, 16'd1023));
-    tree.put(base + 3,  node_leaf(leaf_result(load, 1)));
+    tree.put(base + 3,  node_test(0, 2, base + 16, base + 15, 16'h2000, 16'h2000));
+    tree.put(base + 15, node_leaf(leaf_result(load, 1)));
+    tree.put(base + 16, node_leaf(leaf_result(load, 9)));
     tree.put(base + 4,  node_test(0, 15, base + 6, base + 5, 16'h0400, 16'h0400));
     tree.put(base + 5,  node_leaf(leaf_result(load, 2)));
     tree.put(base + 6,  node_test(1, 13, base + 8, base + 7, 16'h00FF, 16'h007F));
