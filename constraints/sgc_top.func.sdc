@@ -12,9 +12,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The node memories come with a typical view only, so they take twice the margin of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAMs come with a typical view only, so they take twice the margin of the cells. The slices' key
+# memories count only where the slices are timed flat, from their own netlists.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # TEST MODE
 # Shift is off in functional operation. The shift mode has its own constraints.
@@ -105,12 +106,11 @@ set_max_delay 1250 -ignore_clock_latency -from $response_fields -to [get_clocks 
 # The held response changes only while the APB side ignores it.
 set_false_path -hold -from $response_fields -to [get_clocks pclk]
 
-# The core reset is asynchronous at the port and enters through its own synchronizer.
+# The core reset is asynchronous at the port and enters through its own synchronizer, so one core period
+# bounds its way there. Its hold check stays, since the shift mode times it against the port budget too, and
+# the repair pads it here.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.first_stage*/D}]
-# The raw core reset has no hold relation with the core clock.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.first_stage*/D}]
 
-# The APB reset is asynchronous at the port and enters through its own synchronizer.
+# The APB reset is asynchronous at the port and enters through its own synchronizer, bounded and checked for
+# hold like the core reset.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn] -to [get_pins {u_apb_reset.first_stage*/D}]
-# The raw APB reset has no hold relation with pclk.
-set_false_path -hold -from [get_ports presetn] -to [get_pins {u_apb_reset.first_stage*/D}]

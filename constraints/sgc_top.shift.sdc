@@ -12,9 +12,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The node memories come with a typical view only, so they take twice the margin of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAMs come with a typical view only, so they take twice the margin of the cells. The slices' key
+# memories count only where the slices are timed flat, from their own netlists.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # TEST MODE
 # Every scan flop shifts and every clock gate is open while scan_en is high.
@@ -84,8 +85,5 @@ set_max_delay 1250 -ignore_clock_latency -from $response_fields -to [get_clocks 
 # The held response changes only while the APB side ignores it.
 set_false_path -hold -from $response_fields -to [get_clocks pclk]
 
-# The resets stand still while the chains shift, so each keeps the shift budget as its bound, which a crossing
-# bound of one core period would contradict. The raw core reset has no hold relation with the core clock.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.first_stage*/D}]
-# The raw APB reset has no hold relation with pclk.
-set_false_path -hold -from [get_ports presetn] -to [get_pins {u_apb_reset.first_stage*/D}]
+# The resets stand still while the chains shift and keep the shift budget. Their hold checks stay, as in the
+# functional mode, whose repair pads them.

@@ -7,13 +7,22 @@ TOP_RTL_MAIN   ?= $(filter-out $(TOP_PRIMITIVES) rtl/sgc_slice% rtl/sgc_sram_%,$
 TOP_RTL         = $(TOP_PRIMITIVES) $(TOP_RTL_MAIN)
 TOP_SDC_FUNC   := constraints/sgc_top.func.sdc
 TOP_SDC_SHIFT  := constraints/sgc_top.shift.sdc
-TOP_TCL        := $(wildcard flow/top/*.tcl)
+TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl flow/top/floorplan_settings.tcl
+TOP_PLACE_TCL     := flow/top/place.tcl flow/top/place_settings.tcl flow/top/scan.tcl
+TOP_CTS_TCL       := flow/top/cts.tcl flow/top/cts_settings.tcl flow/top/trunk.tcl
+TOP_ROUTE_TCL     := flow/top/global_route.tcl flow/top/route_settings.tcl
 
-# The slices enter as hard macros, by the abstract of the placed slice and its slow view.
-TOP_SLICE_LEF ?= $(SLICE_DIR)/abstract/$(SLICE).lef
-TOP_SLICE_LIB ?= $(SLICE_DIR)/abstract/$(SLICE)_ss.lib
-TOP_LIBS_SS    = $(LIBS_SS) $(TOP_SLICE_LIB)
-TOP_MACRO_LEFS := $(MACRO_LEFS) $(TOP_SLICE_LEF)
+# The slices enter as hard macros, by the abstract and the timing views of the routed slice.
+TOP_SLICE_VIEWS  ?= $(SLICE_DIR)/abstract
+TOP_SLICE_LEF    ?= $(TOP_SLICE_VIEWS)/$(SLICE).lef
+TOP_SLICE_LIB_SS ?= $(TOP_SLICE_VIEWS)/$(SLICE)_SS.lib
+TOP_SLICE_LIB_TT ?= $(TOP_SLICE_VIEWS)/$(SLICE)_TT.lib
+TOP_SLICE_LIB_FF ?= $(TOP_SLICE_VIEWS)/$(SLICE)_FF.lib
+TOP_SLICE_GDS    ?= $(SLICE_DIR)/6_final.gds
+TOP_LIBS_SS       = $(LIBS_SS) $(TOP_SLICE_LIB_SS)
+TOP_LIBS_TT       = $(LIBS_TT) $(TOP_SLICE_LIB_TT)
+TOP_LIBS_FF       = $(LIBS_FF) $(TOP_SLICE_LIB_FF)
+TOP_MACRO_LEFS   := $(MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # Placement repeats exactly only at one thread count. The value is private, so that a slice built on the way
 # keeps its own count, and each recipe hands it to the tools' environment itself.
@@ -27,7 +36,7 @@ $(TOP_DIR)/%: export LIB_FILES = $(TOP_LIBS_SS)
 $(TOP_DIR)/%: export MACRO_LEFS := $(TOP_MACRO_LEFS)
 
 # Synthesis
-$(eval $(call content_sum,$(TOP_DIR)/sums/1_synth,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) tools/synth.tcl,$(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
+$(eval $(call content_sum,$(TOP_DIR)/sums/1_synth,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) tools/synth.tcl,$(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
 
 $(TOP_DIR)/1_synth.v: export SYNTH_TOP = $(TOP)
 $(TOP_DIR)/1_synth.v: export SYNTH_RTL = $(TOP_RTL)
@@ -47,41 +56,141 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/sums/1_synth | tools-check
 	cat $(@D)/reports/1_synth.summary.rpt
 
 # Floorplan: outline, slices and node memory, pins, taps and the scan flop swap
-$(eval $(call content_sum,$(TOP_DIR)/sums/2_1_floorplan,$(TOP_DIR)/1_synth.v $(TOP_SDC_FUNC) $(TOP_SLICE_LEF) $(COMMON_TCL) $(TOP_TCL),$(LIBS_SS) $(PNR_VERSION)))
+$(eval $(call content_sum,$(TOP_DIR)/sums/2_1_floorplan,$(TOP_DIR)/1_synth.v $(TOP_SDC_FUNC) $(TOP_SLICE_LEF) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL),$(LIBS_SS) $(PNR_VERSION)))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/sums/2_1_floorplan | tools-check
 	THREADS=$(THREADS) $(PNR) $(PNR_LOG) $(@D)/logs/2_1_floorplan.log flow/common/floorplan.tcl > /dev/null
 
 # Power grid
-$(eval $(call content_sum,$(TOP_DIR)/sums/2_2_pdn,$(TOP_DIR)/2_1_floorplan.odb $(COMMON_TCL) $(TOP_TCL),$(PNR_VERSION)))
+$(eval $(call content_sum,$(TOP_DIR)/sums/2_2_pdn,$(TOP_DIR)/2_1_floorplan.odb $(COMMON_TCL) flow/top/pdn.tcl,$(PNR_VERSION)))
 
 $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/sums/2_2_pdn | tools-check
 	THREADS=$(THREADS) $(PNR) $(PNR_LOG) $(@D)/logs/2_2_pdn.log flow/common/pdn.tcl > /dev/null
 
 # Placement: global placement, scan stitching, repair, detailed placement and the stage checks
-$(eval $(call content_sum,$(TOP_DIR)/sums/3_place,$(TOP_DIR)/2_2_pdn.odb $(TOP_SDC_FUNC) $(TOP_SLICE_LIB) $(COMMON_TCL) $(TOP_TCL),$(LIBS_SS) $(PNR_VERSION)))
+$(eval $(call content_sum,$(TOP_DIR)/sums/3_place,$(TOP_DIR)/2_2_pdn.odb $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SS) $(COMMON_TCL) $(TOP_PLACE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(PNR_VERSION)))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/sums/3_place | tools-check
 	THREADS=$(THREADS) $(PNR) $(PNR_LOG) $(@D)/logs/3_place.log flow/top/place.tcl > /dev/null
 
 $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v: $(TOP_DIR)/3_place.odb ;
 
+# Clock tree: the trunk, its taps and their trees, node memory clocks on the register tree, repair at SS and FF
+TOP_CORNERS = FAST_LIB_FILES="$(TOP_LIBS_FF)"
+
+$(eval $(call content_sum,$(TOP_DIR)/sums/4_cts,$(TOP_DIR)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/sums/4_cts | tools-check
+	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/4_cts.log flow/top/cts.tcl > /dev/null
+
+# Global route and repair on its parasitics
+$(eval $(call content_sum,$(TOP_DIR)/sums/5_1_grt,$(TOP_DIR)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/sums/5_1_grt | tools-check
+	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_1_grt.log flow/top/global_route.tcl > /dev/null
+
+# Detailed route
+$(eval $(call content_sum,$(TOP_DIR)/sums/5_2_drt,$(TOP_DIR)/5_1_grt.odb $(TOP_SDC_FUNC) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(TOP_DIR)/5_2_drt.odb: $(TOP_DIR)/sums/5_2_drt | tools-check
+	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_2_drt.log flow/common/detail_route.tcl > /dev/null
+
+# Fill, final database, DEF, netlist and parasitics
+$(eval $(call content_sum,$(TOP_DIR)/sums/6_final,$(TOP_DIR)/5_2_drt.odb $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(COMMON_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/sums/6_final | tools-check
+	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/6_final.log flow/common/final.tcl > /dev/null
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
+
+# GDS, merged from the DEF with the platform's layer map and cell layouts and the slice's own GDS. The SRAM
+# models have no layout and stay empty cells. The DEF reader takes relative LEF paths from the DEF's folder,
+# so the slice's LEF goes by its full path.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_SLICE_GDS) flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design_def=$< -rd out_gds=$@ -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_MACRO_LEFS))" -rd cell_files="$(CELL_GDS) $(TOP_SLICE_GDS)" \
+	  -rd empty_cells='fakeram.*' > $(TOP_DIR)/logs/6_final.gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_final.gds.log; exit 1; }
+	tail -n 1 $(TOP_DIR)/logs/6_final.gds.log
+
+# Static drop of the routed top at TT, fed at its M9 straps, with each slice drawing its own reported power
+$(TOP_DIR)/reports/6_final.ir.rpt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_DIR)/reports/6_final.ir.rpt \
+  flow/common/ir_drop.tcl flow/top/power_settings.tcl
+	LIB_FILES="$(TOP_LIBS_TT)" SLICE_POWER_REPORT=$(SLICE_DIR)/reports/6_final.power.rpt THREADS=$(THREADS) \
+	  $(PNR) $(PNR_LOG) $(TOP_DIR)/logs/6_final.ir.log flow/common/ir_drop.tcl > /dev/null
+
+# FLAT TIMING AND CLOCK
+# The top's and the slice's final netlists, linked, with the parasitics that sign-off extracted for each
+# corner where its timing run is younger than the layout, else the flow's own.
+TOP_SIGNOFF_TIMING   ?= build/so_top_timing
+SLICE_SIGNOFF_TIMING ?= build/so_slice_timing
+
+TOP_FLAT_INPUTS = $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef \
+  $(TOP_SDC_FUNC) flow/top/flat_load.tcl flow/top/cts_settings.tcl
+
+# $(call flat_run,SCRIPT,CORNER,TABLE): one session at one corner; a miss is reported once the table is complete
+flat_run = FLAT_CORNER=$(2) LIB_FILES="$(LIBS_$(2))" FLAT_TABLE=$(3) \
+  FLAT_REPORT=$(TOP_DIR)/reports/$(basename $(notdir $(1)))_$(2).rpt FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v \
+  FLAT_TOP_DEF=$(TOP_DIR)/6_final.def FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_TIMING) \
+  FLAT_BLOCK=$(SLICE) FLAT_BLOCK_NETLIST=$(SLICE_DIR)/6_final.v FLAT_BLOCK_DEF=$(SLICE_DIR)/6_final.def \
+  FLAT_BLOCK_SPEF=$(SLICE_DIR)/6_final.spef FLAT_BLOCK_SIGNOFF=$(SLICE_SIGNOFF_TIMING) THREADS=$(THREADS) \
+  $(PNR) $(PNR_LOG) $(TOP_DIR)/logs/$(basename $(notdir $(1)))_$(2).log $(1) > /dev/null || status=1;
+
+$(TOP_DIR)/reports/flat_timing.rpt: $(TOP_FLAT_INPUTS) flow/top/flat_timing.tcl | tools-check
+	rm -f $@.tmp
+	status=0; \
+	$(call flat_run,flow/top/flat_timing.tcl,SS,$@.tmp) \
+	$(call flat_run,flow/top/flat_timing.tcl,FF,$@.tmp) \
+	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
+
+$(TOP_DIR)/reports/flat_clock.rpt: $(TOP_FLAT_INPUTS) flow/top/flat_clock.tcl | tools-check
+	rm -f $@.tmp
+	status=0; \
+	$(call flat_run,flow/top/flat_clock.tcl,SS,$@.tmp) \
+	$(call flat_run,flow/top/flat_clock.tcl,TT,$@.tmp) \
+	$(call flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
+	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
+
 # The shift mode on the placed top
 $(TOP_DIR)/reports/3_place.shift.timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_SDC_SHIFT) $(COMMON_TCL)
 	THREADS=$(THREADS) CHECK_STAGE=3_place CHECK_MODE=shift CHECK_SDC=$(TOP_SDC_SHIFT) \
 	  $(PNR) $(PNR_LOG) $(TOP_DIR)/logs/3_place.shift.log flow/common/mode_check.tcl > /dev/null
 
-# Picture of the placed top
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+# Pictures of the placed and the routed top
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(TOP_DIR)/logs/picture_$*.log 2>&1
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-checks top-ci top-picture top-clean
+# Sign-off subsets of the routed top, each in a folder of its own
+TOP_SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+top-signoff-timing: private THREADS = 4
+top-signoff-timing: $(TOP_DIR)/6_final.def
+	$(TOP_SIGNOFF) --only slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions --out $(TOP_SIGNOFF_TIMING)
+top-signoff-logic: private THREADS = 4
+top-signoff-logic: $(TOP_DIR)/6_final.def
+	$(TOP_SIGNOFF) --only crossings,structure --out build/so_top_logic
+top-signoff-layout: private THREADS = 4
+top-signoff-layout: $(TOP_DIR)/6_final.def
+	$(TOP_SIGNOFF) --only placement,macros,grid,routing,antenna --out build/so_top_layout
+top-signoff-decks: private THREADS = 4
+top-signoff-decks: $(TOP_DIR)/6_final.gds
+	$(TOP_SIGNOFF) --only drc,lvs --out build/so_top_decks
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-checks top-ci top-picture top-clean top-cts top-grt top-drt \
+        top-final top-gds top-ir top-flat-timing top-flat-clock top-signoff-timing top-signoff-logic top-signoff-layout \
+        top-signoff-decks
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-checks: $(TOP_DIR)/reports/3_place.shift.timing.rpt
 top-ci: top-place top-checks
-top-picture: $(TOP_DIR)/3_place.png
+top-picture: $(TOP_DIR)/3_place.png $(TOP_DIR)/6_final.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-drt: $(TOP_DIR)/5_2_drt.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+top-ir: $(TOP_DIR)/reports/6_final.ir.rpt
+top-flat-timing: $(TOP_DIR)/reports/flat_timing.rpt
+top-flat-clock: $(TOP_DIR)/reports/flat_clock.rpt
 top-clean:
-	rm -rf $(TOP_DIR)/1_synth* $(TOP_DIR)/2_* $(TOP_DIR)/3_* $(TOP_DIR)/sums $(TOP_DIR)/logs $(TOP_DIR)/reports
+	rm -rf $(TOP_DIR)/1_synth* $(TOP_DIR)/[2-6]_* $(TOP_DIR)/sums $(TOP_DIR)/logs $(TOP_DIR)/reports
