@@ -1,0 +1,19 @@
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each level, slice first because the
+# top's level check reads the slice's run, and then the project's own scripts on the final databases.
+.PHONY: signoff signoff-slice signoff-top signoff-scripts
+
+signoff: signoff-scripts
+
+signoff-slice: slice-gds slice-abstract slice-picture
+	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-slice top-gds top-picture
+	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-scripts: signoff-top
+	$(MAKE) own-checks top-flat-timing top-flat-clock \
+	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice
+
+# The default goal builds the top as well.
+all: top-gds top-picture
