@@ -299,37 +299,55 @@ names, because the platform's models OR their writes.
 Floorplan
 ---------
 
-Slice. The outline is sized from the first synthesis of the slice
-(16,979 cells, 3,245 um2 of standard cells). Scan flops add about 542 um2
-when they replace the plain flops, taps about 70 um2, and the six macros
-take 7,022 um2. At 54% utilization and 1.5:1 upright this gives a core of
-115.9 x 173.9 um (20,150 um2) in a die of 118.0 x 177.1 um. Two stacked
-key macros need 168.2 um of core height, so the planned arrangement fits
-this size.
+Slice. The outline was first sized from the first synthesis of the slice
+(16,979 cells, 3,245 um2 of standard cells, run
+``2026-12-20-slice-first-place``): with scan flops and taps the cells came
+to about 3,860 um2, the six macros take 7,022 um2, and 54% at 1.5:1 gave a
+core of 115.9 x 173.9 um. The routed slice then reached 57.3%, because the
+clock tree, port buffers and hold buffers add about 1.1 points and the RTL
+grew by about 1,400 cells. We resized the core from the routed cell area
+(about 4,680 um2 of cells and taps, run ``2026-12-20-slice-route-signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - routed cells and taps
+     - 4,604 um2
+   * - macros
+     - 7,022 um2
+   * - core
+     - 119.988 x 180.09 um (21,609 um2), 1.50:1
+   * - die
+     - 122.148 x 183.33 um (22,393 um2)
+   * - utilization of the routed slice
+     - 54.1%
 
 * The way-0 key macros form a column on the west edge, mirrored so their
   pins face east, and the way-1 key macros a column on the east edge with
   their pins facing west. The odd bank is at the south edge and the even
   bank above it.
 * The two metadata macros stand back to back at the middle of the north
-  edge with their pins facing the key columns.
+  edge with their pins facing the key columns, one M4 spacing apart.
 * The loop logic is placed between the columns, at the centroid of the
   six pin edges.
 * All 457 ports are on the south edge on M5, from west to east: lookup,
   walker, control and scan, verdict, request. This follows the band below.
 * Macro origins sit on a 2.16 um grid so that rows and the macros' M4 pins
-  land on their tracks. Halos are 4 um at the macro sides.
+  land on their tracks. Rows stop 4 um short of the macros' sides.
 
-Top. The die is 554.5 x 222.5 um (2.49:1).
+Top. The die is 570.024 x 228.69 um (130,359 um2, 2.49:1).
 
 * The four slices stand in a row at y = 43.2 um along the north edge, west
-  to east, with 6.8 um channels between them.
+  to east, at x = 2.16, 130.90, 259.63 and 388.37 um, with 6.59 um
+  channels between them.
 * A band 41.0 um high along the south edge holds the ingress and hash at
   its west end, the dispatch units below their slices, the walker and the
   merge at its east end.
 * The eight node macros stand in two columns of four at the east edge (bank
-  0 at x = 514.5 um, bank 1 at x = 535.6 um), with a 19.8 um strip of rows
-  between slice 3 and the node memory.
+  0 at x = 530.06 um, bank 1 at x = 551.12 um), with a 19.5 um strip of rows
+  between slice 3 and the node memory for the read path.
 * Descriptor, APB, reset and ``pclk`` pins are on the west edge, verdict
   pins on the east edge, ``clk`` at the south end of the west edge, and the
   scan pins on the south edge in its west half.
@@ -337,18 +355,43 @@ Top. The die is 554.5 x 222.5 um (2.49:1).
 Clocking
 --------
 
-``clk`` enters at the south-west corner. A trunk on upper metal with a
-non-default rule runs east along the band and taps each slice's clock pin
-and the top's leaf clusters. The distances from the clock pin are 103,
-228, 352 and 477 um to the four slice clock pins and up to 752 um to the
-farthest node macro, whose clock pin is at its north-west corner.
+``clk`` enters at the south-west corner. A trunk on M6 and M7, at twice
+the width and spacing, runs east along the south edge of the band with a
+stop below each slice's clock pin and one at the foot of the node-memory
+strip, and four repeaters between them. Each stop feeds a delay chain to its
+slice pin and a register tap with a tree of its own. The nearer slice taps
+are delayed to match the far ones, the clock gates are moved to the middle
+of their registers, and the leaf groups are balanced again on the global
+routes. The node macros' clock pins hang on the register tree. ``pclk`` has
+a small tree of its own at the west end.
 
 Across the hierarchy the insertion delay must be at most 600 ps and the
 skew at most 100 ps. We give the trunk up to 330 ps to the farthest slice
 pin, each slice up to 220 ps inside, and any top sink at most 580 ps, so
-that 20 ps remain for the late derate. Nearer slice taps are delayed to
-match. SRAM clock pins hang on the register tree. ``pclk`` has a small tree
-of its own at the west end.
+that 20 ps remain for the late derate. The routed design (run
+``2026-12-20-top-route-signoff``) measures, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - measured
+   * - trunk stops, west to east
+     -
+     - 59, 112, 165, 219, 263 ps
+   * - slice clock pins
+     - 330 ps
+     - 289 to 300 ps
+   * - inside a slice (its own run)
+     - 220 ps
+     - 186 ps
+   * - all sinks, flat
+     - 600 ps
+     - 440 to 504 ps
+   * - skew, flat
+     - 100 ps
+     - 64 ps
 
 Budgets
 -------
@@ -414,3 +457,37 @@ What the models found:
 Decisions taken while writing them: a scrub pass is taken as longer than
 any operation's flight from acceptance to stage C, since it covers 512
 sets; and the grant is never set at two consecutive edges.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b45eb57`` (the commit refusal into an
+undrained bank was its last change). It was frozen after both levels had
+reached GDS and a whole sign-off run of each had been made. From here on an
+RTL change needs a reason from a report, a review finding or a failing
+test, and the planned functional change is made as an ECO on the routed
+databases.
+
+The runs support these outlines, which are frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+     - die area (um2)
+     - aspect
+     - utilization
+   * - ``sgc_slice``
+     - 119.988 x 180.09
+     - 122.148 x 183.33
+     - 22,393
+     - 1.50:1
+     - 54.1% routed
+   * - ``sgc_top``
+     - 565.704 x 224.37
+     - 570.024 x 228.69
+     - 130,359
+     - 2.49:1
+     - with the slices as macros
