@@ -115,3 +115,19 @@ Every other check passed. What followed:
 
 The IR and power figures rest on the SRAMs' typical-only views and the
 specification's stated macro power, so they are estimates.
+
+Second and third whole runs
+---------------------------
+
+With the bench extended (26 of 30 slice mutants caught, 17 of 20 in
+control logic), ``cfg_spare`` allowed, and the slice's assertions starting
+only after a reset held for eight cycles, the next whole run failed only on
+a pending row that no longer covered a failure. The row was removed and the
+run repeated with ``--record``::
+
+   PASS  gatesim      24 of 24 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 533 s
+   PASS  ir           2 of 2 items passed, 573 s
+   SIGNOFF PASS sgc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures stand in ``runs/signoff.csv``.

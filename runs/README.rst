@@ -35,3 +35,30 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - not run
      - 2,401
+   * - ``2026-12-20-slice-route-signoff``
+     - slice
+     - GDS, whole sign-off (PASS)
+     - +223
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 4,604
+   * - ``2026-12-20-top-route-signoff``
+     - top
+     - GDS, whole sign-off
+     - +129
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 2,746
+   * - ``2026-12-20-bench-mutants``
+     - both
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
