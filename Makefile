@@ -175,7 +175,7 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/gds.py
 
 # Floorplan and scan targets
 $(SLICE_DIR)/reports/check_floorplan.rpt: $(SLICE_DIR)/3_place.def flow/check_floorplan.py $(SLICE_TCL)
-	python3 flow/check_floorplan.py --def $< --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	python3 flow/check_floorplan.py --def $< --lefs $(CELL_LEFS) $(MACRO_LEFS) --placed-utilization-min 0.515 \
 	  --settings $(SLICE_FLOW)/floorplan_settings.tcl $(SLICE_FLOW)/place_settings.tcl > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@

@@ -182,6 +182,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True, help="Tcl settings files of the flow")
+    parser.add_argument("--placed-utilization-min", type=float, default=None,
+                        help="lowest utilization of the placed block, which gains the tree, port and hold buffers later")
     args = parser.parse_args()
 
     try:
@@ -223,8 +225,9 @@ def main():
     faults = []
     if unplaced:
         faults.append(f"{len(unplaced)} instances are unplaced, such as {unplaced[0]}")
-    if not target - 0.01 <= utilization <= target + 0.08:
-        faults.append(f"utilization {utilization:.3f} is not within {target - 0.01:.2f} to {target + 0.08:.2f}")
+    lowest = args.placed_utilization_min if args.placed_utilization_min else target - 0.01
+    if not lowest <= utilization <= target + 0.08:
+        faults.append(f"utilization {utilization:.3f} is not within {lowest:.2f} to {target + 0.08:.2f}")
     die_width = layout.microns(layout.die[2] - layout.die[0])
     die_height = layout.microns(layout.die[3] - layout.die[1])
     verdict("utilization", faults, f"{100 * utilization:.1f}% of a {settings['core_width']} x "
