@@ -88,7 +88,8 @@ First review
      - minor
      - Trunk at most 330 ps to the far slice pin, any top sink at most
        580 ps, 20 ps kept for the late derate.
-     - flat clock latency script after the tree (not run yet)
+     - ``make top-flat-clock``: at SS at most 504 ps and 64 ps of skew over
+       every ``clk`` sink (run ``2026-12-20-top-route-signoff``)
    * - R10
      - A packet hitting an entry that is both pending and older also got
        install rights, and its install landed on another flow.
@@ -155,4 +156,7 @@ Second review
      - serious
      - The state advances on stale and pending hits too, but a pending
        entry never moves from new to established.
-     - bench ``pending``
+     - bench ``pending`` checks the verdicts; the state itself reaches no
+       port before the planned functional change, so the state rule is
+       exercised but not observed (a listed weakness, and the reason for one
+       surviving mutant)
