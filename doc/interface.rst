@@ -364,7 +364,7 @@ traffic.
      - ``CORE_STATUS``
      - read, write 1 to clear
      - core
-     - ``[3:0]`` generation ``G``; ``[4]`` bank 0 drained; ``[5]`` bank 1 drained; ``[6]`` scrub pass running;
+     - ``[3:0]`` generation ``G``; ``[4]`` bank 0 drained; ``[5]`` bank 1 drained; ``[6]`` scrub pass or reset clearing running;
        ``[7]`` bank 0 committed; ``[8]`` bank 1 committed; ``[16]`` ``TOO_DEEP``; ``[17]`` ``EMPTY_BANK``;
        ``[18]`` ``INSTALL_DROPPED``. Bits 16 to 18 are sticky and cleared by writing 1.
    * - 0x00C
@@ -414,7 +414,8 @@ marks it committed, and starts a scrub pass in every slice. Descriptors
 accepted from the next cycle on are stamped with the new generation.
 Descriptors already accepted keep their stamp and are walked in the bank
 that was active when they arrived. A commit waits, with ``apb_pready``
-low, until the previous scrub pass has finished in every slice. A commit
+low, until the previous scrub pass, or the clearing after a core reset,
+has finished in every slice. A commit
 that finds the idle bank not drained completes at once with
 ``apb_pslverr`` and no effect. Without this rule, a walk of an old
 generation held behind ``vrd_ready`` could install its verdict after
