@@ -75,6 +75,9 @@ $(SLICE_DIR)/%: export RESULTS_DIR = $(SLICE_DIR)
 $(SLICE_DIR)/%: export SDC_FUNC = $(SLICE_SDC_FUNC)
 $(SLICE_DIR)/%: export SDC_SHIFT = $(SLICE_SDC_SHIFT)
 $(SLICE_DIR)/%: export LIB_FILES = $(LIBS_SS)
+# Set here too, because a slice stage built for the top would otherwise take the top's list, which names the
+# slice's own abstract.
+$(SLICE_DIR)/%: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # Lint
 .PHONY: slice-lint
