@@ -24,4 +24,8 @@ early-top: $(TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/top_early
 
 # CONTINUOUS INTEGRATION
-ci: tools-check bench trace slice-ci early
+# Make stops at the first failing step, so reaching the summary means that every step passed.
+CI_STEPS := tools-check bench-top bench-slice trace slice-ci early-slice early-top
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
