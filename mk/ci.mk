@@ -20,7 +20,7 @@ early: early-slice early-top
 early-slice: $(SLICE_DIR)/3_place.def
 	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/slice_early
 
-early-top: $(TOP_DIR)/1_synth.v
+early-top: $(TOP_DIR)/1_synth.v slice-abstract
 	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/top_early
 
 # CONTINUOUS INTEGRATION
