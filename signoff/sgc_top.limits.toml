@@ -84,3 +84,7 @@ max = 9
 [[goal]]
 figure = "bench_walk_interval_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 130400
