@@ -102,15 +102,24 @@ proc report_clock_tree {stage} {
   puts [exec cat $file]
 }
 
-# Worst setup and hold slack of each corner, then the ends nearest to missing hold at each.
+# Worst setup and hold slack of each corner over every path group, then the ends nearest to missing hold at
+# each.
 proc report_corner_timing {stage} {
   set file [open $::reports/$stage.corners.rpt w]
   foreach scene [sta::scenes] {
     set name [$scene name]
     foreach {check delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $delay -scenes $name] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
-      puts $file [format "%-4s %-6s worst slack %s" $name $check $slack]
+      set worst ""
+      set group ""
+      foreach path [find_timing_paths -path_delay $delay -scenes $name -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set group [get_property [get_property $path endpoint_clock] name]
+        }
+      }
+      set text [expr {$worst eq "" ? "none" : [format "%.1f (%s)" $worst $group]}]
+      puts $file [format "%-4s %-6s worst slack %s" $name $check $text]
     }
   }
   close $file
