@@ -170,11 +170,12 @@ $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef: $(SLI
 CELL_GDS    := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/gds.py
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/gds.py checks/gds_structures.py
 	klayout -zz -r flow/common/gds.py -rd design_def=$< -rd out_gds=$@ -rd tech_file=$(KLAYOUT_LYT) \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_files="$(CELL_GDS)" \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_files="$(CELL_GDS)" -rd block_files="" \
 	  -rd empty_cells='fakeram.*' > $(SLICE_DIR)/logs/6_final.gds.log 2>&1 || { tail -n 20 $(SLICE_DIR)/logs/6_final.gds.log; exit 1; }
 	tail -n 1 $(SLICE_DIR)/logs/6_final.gds.log
+	python3 checks/gds_structures.py $@ || { rm -f $@; exit 1; }
 
 # Floorplan and scan targets
 $(SLICE_DIR)/reports/check_floorplan.rpt: $(SLICE_DIR)/3_place.def flow/check_floorplan.py $(SLICE_TCL)

@@ -24,6 +24,57 @@ for cell in layout.each_cell():
 for cell_file in cell_files.split():
     layout.read(cell_file)
 
+
+# BLOCKS
+# A hardened block's GDS is read apart and its top cell copied in. Its standard cells and vias are already
+# defined here: a cell of the same name and the same shapes is referenced, and one whose shapes differ is
+# copied under the block's prefix. Read straight into this layout, each such cell would get its shapes twice.
+def shape_set(source_layout, cell):
+    shapes = set()
+    for index in source_layout.layer_indexes():
+        info = source_layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            shapes.add((info.layer, info.datatype, str(shape)))
+    return shapes
+
+
+def copy_shapes(source_layout, source, target):
+    for index in source_layout.layer_indexes():
+        shapes = source.shapes(index)
+        if not shapes.is_empty():
+            target.shapes(layout.layer(source_layout.get_info(index))).insert(shapes)
+
+
+def target_cell(source_layout, source, prefix, mapped):
+    if source.cell_index() in mapped:
+        return mapped[source.cell_index()]
+    children = [target_cell(source_layout, source_layout.cell(instance.cell_index), prefix, mapped)
+                for instance in source.each_inst()]
+    existing = layout.cell(source.name)
+    if existing is not None and not existing.is_empty() and not children \
+            and not existing.child_instances() and shape_set(layout, existing) == shape_set(source_layout, source):
+        mapped[source.cell_index()] = existing.cell_index()
+        return existing.cell_index()
+    name = source.name if existing is None or existing.is_empty() else prefix + "_" + source.name
+    cell = layout.cell(name) or layout.create_cell(name)
+    copy_shapes(source_layout, source, cell)
+    for instance in source.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = mapped[instance.cell_index]
+        cell.insert(array)
+    mapped[source.cell_index()] = cell.cell_index()
+    return cell.cell_index()
+
+
+for block_file in block_files.split():
+    block_layout = pya.Layout()
+    block_layout.read(block_file)
+    block_top = block_layout.top_cell()
+    if layout.cell(block_top.name) is None:
+        print("error: %s defines %s, which the design does not place" % (block_file, block_top.name))
+        sys.exit(1)
+    target_cell(block_layout, block_top, block_top.name, {})
+
 # PINS
 # Pin shapes of the top cell are copied to the drawn layer of their metal, so that the wires of the level
 # above meet metal wherever they reach a pin.

@@ -106,11 +106,12 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/
 # GDS, merged from the DEF with the platform's layer map and cell layouts and the slice's own GDS. The SRAM
 # models have no layout and stay empty cells. The DEF reader takes relative LEF paths from the DEF's folder,
 # so the slice's LEF goes by its full path.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_SLICE_GDS) flow/common/gds.py
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_SLICE_GDS) flow/common/gds.py checks/gds_structures.py
 	klayout -zz -r flow/common/gds.py -rd design_def=$< -rd out_gds=$@ -rd tech_file=$(KLAYOUT_LYT) \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_MACRO_LEFS))" -rd cell_files="$(CELL_GDS) $(TOP_SLICE_GDS)" \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_MACRO_LEFS))" -rd cell_files="$(CELL_GDS)" -rd block_files="$(TOP_SLICE_GDS)" \
 	  -rd empty_cells='fakeram.*' > $(TOP_DIR)/logs/6_final.gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_final.gds.log; exit 1; }
 	tail -n 1 $(TOP_DIR)/logs/6_final.gds.log
+	python3 checks/gds_structures.py $@ || { rm -f $@; exit 1; }
 
 # Static drop of the routed top at TT, fed at its M9 straps, with each slice drawing its own reported power
 $(TOP_DIR)/reports/6_final.ir.rpt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_DIR)/reports/6_final.ir.rpt \
@@ -150,6 +151,20 @@ $(TOP_DIR)/reports/flat_clock.rpt: $(TOP_FLAT_INPUTS) flow/top/flat_clock.tcl | 
 	$(call flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
 	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
 
+# Boundary hold at FF, read through the slices' timing views and flat, with the difference per direction
+$(TOP_DIR)/reports/boundary_hold.rpt: $(TOP_FLAT_INPUTS) $(TOP_DIR)/6_final.odb $(TOP_SLICE_LIB_FF) flow/top/boundary_hold.tcl | tools-check
+	rm -f $@.tmp
+	status=0; \
+	BOUNDARY_MODE=views BOUNDARY_TABLE=$@.tmp FLAT_TOP_DB=$(TOP_DIR)/6_final.odb FLAT_BLOCK_LIB=$(TOP_SLICE_LIB_FF) \
+	  $(call flat_run,flow/top/boundary_hold.tcl,FF,$@.views) \
+	BOUNDARY_MODE=flat BOUNDARY_TABLE=$@.tmp $(call flat_run,flow/top/boundary_hold.tcl,FF,$@.flat) \
+	[ $$status = 0 ] && awk 'NR > 1 { slack[$$2 " " $$3 " " $$4] = $$5; keys[$$3 " " $$4] = 1 } \
+	  END { printf "\n%-10s %-6s %8s %8s %8s\n", "block", "into", "views", "flat", "flat-views"; \
+	  for (k in keys) { split(k, f, " "); v = slack["views " k]; x = slack["flat " k]; \
+	  if (v == "" || x == "") { print "boundary hold: missing figure for " k; exit 1 } \
+	  printf "%-10s %-6s %8.1f %8.1f %8.1f\n", f[1], f[2], v, x, x - v } }' $@.tmp > $@.diff && \
+	sort -k1,1 -k2,2 $@.diff >> $@.tmp && cat $@.tmp && mv $@.tmp $@
+
 # The shift mode on the placed top
 $(TOP_DIR)/reports/3_place.shift.timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_SDC_SHIFT) $(COMMON_TCL)
 	THREADS=$(THREADS) CHECK_STAGE=3_place CHECK_MODE=shift CHECK_SDC=$(TOP_SDC_SHIFT) \
@@ -175,7 +190,7 @@ top-signoff-decks: $(TOP_DIR)/6_final.gds
 	$(TOP_SIGNOFF) --only drc,lvs --out build/so_top_decks
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-checks top-ci top-picture top-clean top-cts top-grt top-drt \
-        top-final top-gds top-ir top-flat-timing top-flat-clock top-signoff-timing top-signoff-logic top-signoff-layout \
+        top-final top-gds top-ir top-flat-timing top-flat-clock top-boundary-hold top-signoff-timing top-signoff-logic top-signoff-layout \
         top-signoff-decks
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -191,6 +206,7 @@ top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top-ir: $(TOP_DIR)/reports/6_final.ir.rpt
 top-flat-timing: $(TOP_DIR)/reports/flat_timing.rpt
+top-boundary-hold: $(TOP_DIR)/reports/boundary_hold.rpt
 top-flat-clock: $(TOP_DIR)/reports/flat_clock.rpt
 top-clean:
 	rm -rf $(TOP_DIR)/1_synth* $(TOP_DIR)/[2-6]_* $(TOP_DIR)/sums $(TOP_DIR)/logs $(TOP_DIR)/reports
