@@ -13,12 +13,12 @@ set grt_setup_margin 0
 set grt_hold_margin -0.001
 
 # DETAILED ROUTE
-# Sign-off read hold at FF up to 0.3 ps worse than this flow's extraction, and 27 ends lay within 2 ps of
-# missing. A guard of 1.5 ps covers that gap for a few dozen buffers, where a margin of 1.5 ps padded
-# 1,200 ends.
+# The round after detailed routing mends every end within the guard of missing hold. The plan derives the
+# 5 ps from the gap to sign-off's extraction, flat timing across the hierarchy and the room that the ECO's
+# rerouting takes.
 set drt_end_iteration 64
 set drt_hold_margin -0.001
-set drt_hold_guard 1.5
+set drt_hold_guard 5.0
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

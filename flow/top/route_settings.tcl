@@ -15,11 +15,12 @@ set grt_setup_margin 0
 set grt_hold_margin -0.001
 
 # DETAILED ROUTE
-# Sign-off read one scan input's hold at FF 2 ps worse than this flow's extraction. The guard has the round
-# after detailed routing mend every end within 2.5 ps of missing.
+# The round after detailed routing mends every end within the guard of missing hold. The slices' views read
+# hold into a slice 8 ps better than flat timing, because the top's derates reach no timing check inside a
+# view, so the plan sets the guard at 10 ps.
 set drt_end_iteration 64
 set drt_hold_margin -0.001
-set drt_hold_guard 2.5
+set drt_hold_guard 10.0
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
