@@ -354,7 +354,7 @@ traffic.
      - ``CTRL``
      - read, write
      - local
-     - all bits reserved: read as 0, writes have no effect. Bit 0 is kept for a later feature enable.
+     - revision 1.0: all bits reserved, read as 0, writes have no effect. Revision 1.1: ``[0]`` ``PENDING_FAST_PATH``, other bits reserved (see Revision 1.1).
    * - 0x004
      - ``STATUS``
      - read, write 1 to clear
@@ -508,3 +508,234 @@ Test ports
 
 ``scan_en`` must be low in functional operation. The chains are stitched
 after placement. In the RTL the scan outputs are driven low.
+
+Revision 1.1: pending fast path
+-------------------------------
+
+Revision 1.1 adds one enable bit to revision 1.0, which is the block
+described in the sections above. With the bit set, a hit on a pending way
+whose stored verdict allows and whose stored state is established returns
+that verdict on the fixed hit path, without a walk. Such a way is one that
+a stale hit has set pending after a commit, so an established flow that the
+previous rules allowed keeps its hit latency while its walk in the new
+generation is outstanding. With the bit clear, revision 1.1 behaves exactly
+as revision 1.0. Ports, formats, sizes and every other register are
+unchanged.
+
+Enable bit
+~~~~~~~~~~
+
+In revision 1.1 ``CTRL`` holds one bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset value
+     - description
+   * - ``[0]``
+     - ``PENDING_FAST_PATH``
+     - read, write
+     - 0 after an APB reset
+     - 1 enables the fast path on pending ways
+   * - ``[31:1]``
+     - reserved
+     - read as 0
+     - 0
+     - writes have no effect
+
+``CTRL`` stays a local register in the ``pclk`` domain, so an access to it
+completes with no wait state, also while the core is in reset. A core
+reset does not change it. Software can tell the revisions apart by writing
+1 to ``CTRL`` and reading it back, because revision 1.0 returns 0.
+
+The bit reaches the core through a two-flop synchronizer on ``clk`` at the
+top level, whose reset value is 0 and which is reset by the core reset.
+Its output drives the ``cfg_spare`` input of every slice, which revision
+1.0 leaves unread. The slice reads ``cfg_spare`` in stage C, where the
+outcome of a lookup is decided, either directly or through one register.
+
+Lookup outcomes
+~~~~~~~~~~~~~~~
+
+A lookup takes the fast path when the enable bit applies to it (see
+Changing the bit) and the matching way, as it stands when the lookup is
+performed, meets all of these conditions:
+
+* The way is pending.
+* Its stored verdict has allow (bit 0) set.
+* Its stored connection state is established (1). This is the state held
+  in the way before the descriptor's own event is applied.
+
+The way's generation is not compared with the descriptor's stamp.
+
+The outcomes of section Flow cache behaviour then become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``PENDING_FAST_PATH`` = 0
+     - ``PENDING_FAST_PATH`` = 1
+   * - hit on a pending way, stored verdict allows, stored state established
+     - as revision 1.0: verdict from the walk, state advances, walk request
+       without install rights
+     - the stored verdict on the fixed hit path, state advances, no walk
+       request
+   * - hit on a pending way, stored verdict denies or stored state new or closed
+     - as revision 1.0
+     - as revision 1.0
+   * - stale hit (not pending)
+     - as revision 1.0
+     - as revision 1.0
+   * - fresh hit
+     - as revision 1.0
+     - as revision 1.0
+   * - miss, some way invalid
+     - as revision 1.0
+     - as revision 1.0
+   * - miss, all ways valid, some not pending
+     - as revision 1.0
+     - as revision 1.0
+   * - miss, both ways pending
+     - as revision 1.0
+     - as revision 1.0
+
+"As revision 1.0" includes the verdict, the entry update, the walk request,
+the latency and the ordering of that row. A fast-path hit behaves as
+follows:
+
+* Its verdict is the whole 24-bit verdict stored in the way, after every
+  earlier operation on the set. For a way that a stale hit made pending,
+  this verdict was walked in an earlier generation than the descriptor's
+  stamp. When a further commit comes while the way is still pending, the
+  verdict can be two generations older than the stamp.
+* The entry is updated exactly as on any pending hit. The state advances
+  on the descriptor's event by the rule for a pending way. Pending,
+  generation, verdict and key are unchanged, and so is the slice's victim
+  bit.
+* No walk request is made, and the hit takes no place in the request
+  queue.
+* With ``vrd_ready`` high its verdict is transferred exactly 8 cycles after
+  its descriptor, as for a fresh hit. Verdicts of fresh hits and fast-path
+  hits leave together in the order in which their descriptors were
+  accepted, and a walk's verdict may still leave before or after any of
+  them. With ``desc_valid`` and ``vrd_ready`` held high and only fresh and
+  fast-path hits offered, ``desc_ready`` stays high.
+
+Because the decision uses the stored state, a close event on a pending,
+established way that allows takes the fast path and gets the stored
+verdict, and the way becomes closed. Later hits on that way are then
+ordinary pending hits and go to the walker until the install. An open,
+confirm or data event leaves an established way established.
+
+The walk that made the way pending is not affected. Its verdict is
+returned for its own descriptor, and its install is performed or dropped
+by the rule of revision 1.0. A fast-path hit never changes the pending bit
+or the generation, so it never causes a dropped install. After the install
+the way is fresh and holds the walked verdict, which may deny.
+
+A way allocated by a miss is pending in state new and cannot become
+established while pending, so it never takes the fast path, whatever
+verdict it holds, and a first packet always walks. Only a stale hit leaves
+a way that qualifies: on an established way that allows, or on a new way
+that allows when its own event is a confirm.
+
+With the bit set, a commit that stops allowing an established flow takes
+effect for that flow only when the flow's walk in the new generation has
+installed. Until then its packets get the allow verdict of the previous
+rules. The delay is that of one walk, including its wait in the request
+queue.
+
+A fast-path hit is a hit verdict for every count that this specification
+defines, and counts exactly as a fresh hit does:
+
+* The drain count of its bank is incremented at acceptance and decremented
+  when its verdict reaches the merge stage, so the refusals of
+  ``NODE_CMD`` and ``COMMIT`` are unchanged.
+* Its lookup credit and write credit are returned as for a fresh hit whose
+  state changes in the same way.
+* It sets no bit of ``CORE_STATUS`` and changes no ``DROP_COUNT``.
+  ``TOO_DEEP``, ``EMPTY_BANK``, ``INSTALL_DROPPED`` and the drop counts come
+  from walks and installs only, and ``CORE_STATUS`` has no new bit.
+
+Changing the bit
+~~~~~~~~~~~~~~~~
+
+A write to ``CTRL`` takes effect at the ``pclk`` edge at which it completes.
+Which value applies to a descriptor depends on the ``clk`` edge at which it
+was accepted, measured from that ``pclk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - descriptor accepted at a ``clk`` edge
+     - value that applies
+   * - more than 3 cycles (3.75 ns) before the ``pclk`` edge
+     - the old value
+   * - from 3 cycles to 1 cycle (1.25 ns) before the ``pclk`` edge
+     - either value
+   * - less than 1 cycle before the ``pclk`` edge, or after it
+     - the new value
+
+The window follows from the synchronizer and the pipeline. The crossing
+into the first synchronizer flop takes at most one ``clk`` cycle (the
+crossing budget in the Inula-SGC implementation plan, section Budgets), so the
+synchronizer output still holds the old value after a ``clk`` edge less than
+one cycle after the write, and holds the new value after every edge more
+than two cycles after it. A descriptor accepted at edge 0 is decided in
+stage C, between edges 4 and 5, with the synchronizer output as it stood
+after edge 4, or after edge 3 when the slice registers ``cfg_spare``. Both
+readings are allowed. Each descriptor is decided once, so it gets exactly
+one consistent outcome even inside the window. Every descriptor accepted
+after the write has completed gets the new value.
+
+An APB reset alone clears the bit at the third ``pclk`` edge after
+``presetn`` falls, and that edge takes the place of the write's completion
+in the table above. Classification goes on without a break, and the fast
+path stops within the window.
+
+A core reset alone leaves ``CTRL`` unchanged. The synchronizer is held at 0
+during the reset and takes the bit again within two cycles after the
+core's synchronized reset ends, about 4 cycles after ``rst_n`` rises. This
+is long before ``desc_ready`` rises again, so every descriptor accepted
+after a core reset sees the value held in ``CTRL``. Because a core reset
+leaves every way invalid, the fast path can be seen again only after a
+commit.
+
+Nothing else changes on either reset.
+
+Software
+~~~~~~~~
+
+The bit can be written at any time, with traffic running, and needs no
+drain, no commit and no core access.
+
+* To enable the fast path, write 1 to ``CTRL``. Every descriptor accepted
+  after the write completes is handled with the bit set.
+* To disable it, write 0 to ``CTRL``. Every descriptor accepted after the
+  write completes sends a pending hit to the walker. Verdicts decided
+  before may still wait in the output queue while ``vrd_ready`` is low.
+* When a commit must apply to every established flow at once, software
+  clears the bit before it writes ``COMMIT`` and keeps it clear for as
+  long as that is needed. Setting it again lets the ways that are still
+  pending take the fast path.
+
+Concurrent requests in revision 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a ``CTRL`` write and descriptors in flight
+     - as the table in Changing the bit
+   * - a fast-path hit and the install of the same way
+     - performed in arrival order at the slice; after the install the hit is a
+       fresh hit on the walked verdict
+   * - a fast-path hit with a close event and a later hit on the same way
+     - the later hit finds the way closed and goes to the walker
+   * - verdicts of fresh hits and fast-path hits
+     - leave in acceptance order; all other verdict orders are free

@@ -1,5 +1,6 @@
 # TRACE COMPARISON
-# Every case in tests/cases runs on the RTL and on the reference model, and the traces must be equal.
+# The cases of revision 1.0 in tests/cases run on the RTL and on the reference model, and the traces must
+# be equal.
 .PHONY: trace
 trace:
 	python3 tests/trace/run_trace.py --jobs $(THREADS) --build build/trace \

@@ -17,6 +17,12 @@ CONTEXTS = 2
 NODES = 1024
 DEFAULT_RESULT = 0
 
+# REVISIONS
+BASE_REVISION = "1.0"
+ECO_REVISION = "1.1"  # pending fast path under CTRL bit 0
+REVISIONS = (BASE_REVISION, ECO_REVISION)
+CTRL_FAST_PATH = 1
+
 # CONNECTION STATES AND EVENTS
 STATE_NEW = 0
 STATE_ESTABLISHED = 1
@@ -128,9 +134,10 @@ class Context:
 # SLICE
 
 class Slice:
-    def __init__(self, number, stats):
+    def __init__(self, number, stats, log):
         self.number = number
         self.stats = stats
+        self.log = log  # (tag, outcome) of every lookup, in stage C order
         self.sets = [[Way(), Way()] for _ in range(SETS)]
         self.victim = 0
         self.stage_r = None
@@ -144,6 +151,7 @@ class Slice:
         self.wb_owed = 0
         self.rq = None
         self.drops = 0
+        self.fast_path = False
 
     def lookup(self, op):
         ways = self.sets[op.set]
@@ -153,11 +161,19 @@ class Slice:
         if hits:
             way = ways[hits[0]]
             if way.pending:
+                # The decision reads the stored state, before this descriptor's event.
+                fast = self.fast_path and way.verdict & 1 and way.state == STATE_ESTABLISHED
                 state = advance_state(way.state, event, True)
                 op.writes = state != way.state
                 way.state = state
+                if fast:
+                    op.verdict = way.verdict
+                    self.stats["fast_path_hits"] += 1
+                    self.log.append((op.tag, "fast"))
+                    return
                 op.request = self._request(op, 0, False)
                 self.stats["pending_hits"] += 1
+                self.log.append((op.tag, "pending"))
                 return
             if is_stale(op.gen, way.gen):
                 way.pending = True
@@ -166,12 +182,14 @@ class Slice:
                 op.writes = True
                 op.request = self._request(op, hits[0], True)
                 self.stats["stale_hits"] += 1
+                self.log.append((op.tag, "stale"))
                 return
             state = advance_state(way.state, event, False)
             op.writes = state != way.state
             way.state = state
             op.verdict = way.verdict
             self.stats["fresh_hits"] += 1
+            self.log.append((op.tag, "fresh"))
             return
 
         invalid = [number for number in (0, 1) if not ways[number].valid]
@@ -181,6 +199,7 @@ class Slice:
         elif not free:
             op.request = self._request(op, 0, False)
             self.stats["misses_both_pending"] += 1
+            self.log.append((op.tag, "miss"))
             return
         elif len(free) == 2:
             chosen = self.victim
@@ -193,6 +212,15 @@ class Slice:
         op.writes = True
         op.request = self._request(op, chosen, True)
         self.stats["misses"] += 1
+        self.log.append((op.tag, "miss"))
+
+    def scrub(self, current_gen):
+        kept = (current_gen, (current_gen - 1) % 16)
+        for ways in self.sets:
+            for way in ways:
+                if way.valid and not way.pending and way.gen not in kept:
+                    way.valid = False
+                    self.stats["scrubbed"] += 1
 
     def install(self, op):
         op.verdict = op.result
@@ -399,11 +427,16 @@ class Walker:
 # CORE
 
 class SgcModel:
-    def __init__(self, nodes):
+    def __init__(self, nodes, revision=BASE_REVISION):
+        if revision not in REVISIONS:
+            raise ModelError(f"unknown revision {revision}")
+        self.revision = revision
+        self.ctrl = 0
         self.cycle = 0
         self.gen = 1
         self.committed = [False, True]
         self.stats = _Stats()
+        self.log = []
 
         self.front = [None, None, None]  # I or W1, H or W2, D or W3
         self.lk = [LK_CREDITS] * SLICES
@@ -413,7 +446,7 @@ class SgcModel:
         self.grant = None  # context granted at the last edge
         self.drain = [0, 0]
 
-        self.slices = [Slice(number, self.stats) for number in range(SLICES)]
+        self.slices = [Slice(number, self.stats, self.log) for number in range(SLICES)]
         self.walker = Walker({1: dict(nodes)}, self.committed, self.stats)
 
         self.merge = None
@@ -423,6 +456,23 @@ class SgcModel:
     @property
     def vrd_valid(self):
         return bool(self.out_queue)
+
+    def write_ctrl(self, value):
+        """CTRL write, applied at once: only writes between quiet phases are modelled."""
+        self.ctrl = value & CTRL_FAST_PATH if self.revision == ECO_REVISION else 0
+        for part in self.slices:
+            part.fast_path = bool(self.ctrl & CTRL_FAST_PATH)
+
+    def commit(self, nodes):
+        """Load the idle bank and commit; the scrub pass completes at once, so traffic must be quiet."""
+        if not self.quiescent():
+            raise ModelError(f"commit in cycle {self.cycle} with traffic in flight")
+        idle = (self.gen + 1) & 1
+        self.walker.nodes.setdefault(idle, {}).update(nodes)
+        self.gen = (self.gen + 1) % 16
+        self.committed[self.gen & 1] = True
+        for part in self.slices:
+            part.scrub(self.gen)
 
     def step(self, descriptor, vrd_ready):
         """Advance one clk edge. descriptor is (key, tag, meta) or None; returns (accepted, verdict)."""
@@ -553,8 +603,7 @@ class Descriptor:
 
 
 @dataclass
-class Case:
-    name: str
+class Phase:
     cycles: int = 0
     nodes: dict = field(default_factory=dict)
     descriptors: list = field(default_factory=list)
@@ -569,90 +618,137 @@ class Case:
 
 
 @dataclass
-class Trace:
+class Case:
+    """Phases are separated by a commit of the next phase's nodes into the idle bank."""
+    name: str
+    ctrl: int | None = None  # CTRL written before the first phase, if given
+    phases: list = field(default_factory=lambda: [Phase()])
+
+
+@dataclass
+class PhaseTrace:
     ready: list = field(default_factory=list)
     verdicts: list = field(default_factory=list)  # (cycle, tag, result)
     accepted: list = field(default_factory=list)  # acceptance cycle of each descriptor
+
+
+@dataclass
+class Trace:
+    phases: list = field(default_factory=list)
+    ctrl: int | None = None  # CTRL read back before the first phase
     status: tuple | None = None  # (CORE_STATUS, DROP_COUNT) after the run
-    cycles: int | None = None
+    cycles: int | None = None  # length of the last phase
     errors: list = field(default_factory=list)
 
 
 def read_case(path):
     path = Path(path)
     case = Case(path.stem)
+    phase = case.phases[0]
+    started = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
         try:
-            if words[0] == "cycles" and len(words) == 2:
-                case.cycles = int(words[1])
+            if words[0] == "ctrl" and len(words) == 2 and not started:
+                case.ctrl = int(words[1], 16)
+            elif words[0] == "commit" and len(words) == 1:
+                phase = Phase()
+                case.phases.append(phase)
+            elif words[0] == "cycles" and len(words) == 2:
+                phase.cycles = int(words[1])
             elif words[0] == "node" and len(words) == 3:
-                case.nodes[int(words[1], 16)] = int(words[2], 16)
+                phase.nodes[int(words[1], 16)] = int(words[2], 16)
             elif words[0] == "desc" and len(words) == 5:
-                case.descriptors.append(Descriptor(int(words[1]), int(words[2], 16),
-                                                   int(words[3], 16), int(words[4], 16)))
+                phase.descriptors.append(Descriptor(int(words[1]), int(words[2], 16),
+                                                    int(words[3], 16), int(words[4], 16)))
             elif words[0] == "stall" and len(words) == 3:
-                case.stalls.append((int(words[1]), int(words[2])))
+                phase.stalls.append((int(words[1]), int(words[2])))
             else:
                 raise ValueError(line)
         except ValueError as error:
             raise ModelError(f"{path}:{number}: cannot read '{line.strip()}'") from error
-    if case.cycles <= 0:
-        raise ModelError(f"{path}: no cycle count")
+        started = True
+    for index, item in enumerate(case.phases):
+        if item.cycles <= 0:
+            raise ModelError(f"{path}: no cycle count in phase {index}")
     return case
 
 
 def write_case(path, case, generator):
-    lines = [f"# Generated by {generator}; edit the generator, not this file.",
-             f"cycles {case.cycles}"]
-    lines += [f"node {index:03x} {data:016x}" for index, data in sorted(case.nodes.items())]
-    lines += [f"desc {item.earliest} {item.key:032x} {item.tag:04x} {item.meta:02x}"
-              for item in case.descriptors]
-    lines += [f"stall {start} {length}" for start, length in case.stalls]
+    lines = [f"# Generated by {generator}; edit the generator, not this file."]
+    if case.ctrl is not None:
+        lines.append(f"ctrl {case.ctrl:x}")
+    for index, phase in enumerate(case.phases):
+        if index:
+            lines.append("commit")
+        lines.append(f"cycles {phase.cycles}")
+        lines += [f"node {node:03x} {data:016x}" for node, data in sorted(phase.nodes.items())]
+        lines += [f"desc {item.earliest} {item.key:032x} {item.tag:04x} {item.meta:02x}"
+                  for item in phase.descriptors]
+        lines += [f"stall {start} {length}" for start, length in phase.stalls]
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def run_case(case, cycles=None):
+def run_case(case, revision=BASE_REVISION):
     """Run a case through the model; returns (trace, model)."""
-    cycles = case.cycles if cycles is None else cycles
-    model = SgcModel(case.nodes)
-    trace = Trace(cycles=cycles)
-    ready = case.vrd_ready(cycles)
-    index = 0
-    for cycle in range(cycles):
-        descriptor = None
-        if index < len(case.descriptors) and case.descriptors[index].earliest <= cycle:
-            item = case.descriptors[index]
-            descriptor = (item.key, item.tag, item.meta)
-        trace.ready.append(int(model.desc_ready))
-        accepted, verdict = model.step(descriptor, ready[cycle])
-        if accepted:
-            index += 1
-            trace.accepted.append(cycle)
-        if verdict is not None:
-            trace.verdicts.append((cycle, verdict[0], verdict[1]))
-    model.stats["accepted"] = index
+    model = SgcModel(case.phases[0].nodes, revision)
+    trace = Trace()
+    if case.ctrl is not None:
+        model.write_ctrl(case.ctrl)
+        trace.ctrl = model.ctrl
+    accepted = 0
+    for number, phase in enumerate(case.phases):
+        if number:
+            if not model.quiescent():
+                raise ModelError(f"{case.name}: phase {number - 1} ends with traffic in flight")
+            model.commit(phase.nodes)
+        record = PhaseTrace()
+        trace.phases.append(record)
+        ready = phase.vrd_ready()
+        index = 0
+        for cycle in range(phase.cycles):
+            descriptor = None
+            if index < len(phase.descriptors) and phase.descriptors[index].earliest <= cycle:
+                item = phase.descriptors[index]
+                descriptor = (item.key, item.tag, item.meta)
+            record.ready.append(int(model.desc_ready))
+            taken, verdict = model.step(descriptor, ready[cycle])
+            if taken:
+                index += 1
+                record.accepted.append(cycle)
+            if verdict is not None:
+                record.verdicts.append((cycle, verdict[0], verdict[1]))
+        accepted += index
+        trace.cycles = phase.cycles
+    model.stats["accepted"] = accepted
     if model.quiescent():
         trace.status = (model.core_status(), model.drop_count())
     return trace, model
 
 
 def read_trace(path):
-    trace = Trace()
+    trace = Trace(phases=[PhaseTrace()])
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
             continue
+        record = trace.phases[-1]
         try:
             if words[0] == "R" and len(words) == 3:
                 cycle = int(words[1])
-                if cycle != len(trace.ready):
+                if cycle != len(record.ready):
                     raise ValueError(line)
-                trace.ready.append(int(words[2]))
+                record.ready.append(int(words[2]))
             elif words[0] == "V" and len(words) == 4:
-                trace.verdicts.append((int(words[1]), int(words[2], 16), int(words[3], 16)))
+                record.verdicts.append((int(words[1]), int(words[2], 16), int(words[3], 16)))
+            elif words[0] == "P" and len(words) == 2:
+                if int(words[1]) != len(trace.phases):
+                    raise ValueError(line)
+                trace.phases.append(PhaseTrace())
+            elif words[0] == "C" and len(words) == 2:
+                trace.ctrl = int(words[1], 16)
             elif words[0] == "S" and len(words) == 3:
                 trace.status = (int(words[1], 16), int(words[2], 16))
             elif words[0] == "E" and len(words) == 2:

@@ -2,14 +2,15 @@
 import argparse
 import random
 import sys
+from functools import partial
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1]))
 
-from model.sgc_model import (EVENT_CLOSE, EVENT_CONFIRM, EVENT_DATA, EVENT_OPEN, Case,  # noqa: E402
-                             Descriptor, ModelError, fold_key, flow_hash, rotl16, run_case,
-                             write_case)
+from model.sgc_model import (BASE_REVISION, ECO_REVISION, EVENT_CLOSE, EVENT_CONFIRM,  # noqa: E402
+                             EVENT_DATA, EVENT_OPEN, Case, Descriptor, ModelError, Phase, fold_key,
+                             flow_hash, rotl16, run_case, write_case)
 
 GENERATOR = "tests/cases/gen_cases.py"
 DRAIN_MARGIN = 24
@@ -45,11 +46,17 @@ def field_of(key, meta, byte):
 # FLOWS AND SCHEDULES
 
 class Builder:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, ctrl=None):
         self.rng = random.Random(seed)
-        self.case = Case(name)
+        self.case = Case(name, ctrl)
+        self.phase = self.case.phases[0]
         self.tag = self.rng.randrange(0x10000)
         self.taken = set()
+        self.expected = {}  # tag: lookup outcome that the case relies on
+
+    def commit(self, nodes):
+        self.phase = Phase(nodes=nodes)
+        self.case.phases.append(self.phase)
 
     def key(self, slice_number=None, set_number=None, dport=None, sport=None, proto=None):
         rng = self.rng
@@ -76,13 +83,15 @@ class Builder:
         self.taken.add(key)
         return key
 
-    def send(self, earliest, key, event=EVENT_DATA, klass=None):
+    def send(self, earliest, key, event=EVENT_DATA, klass=None, expect=None):
         klass = self.rng.randrange(64) if klass is None else klass
-        self.case.descriptors.append(Descriptor(earliest, key, self.tag, (klass << 2) | event))
+        self.phase.descriptors.append(Descriptor(earliest, key, self.tag, (klass << 2) | event))
+        if expect is not None:
+            self.expected[self.tag] = expect
         self.tag = (self.tag + 1) & 0xFFFF
 
     def stall(self, start, length):
-        self.case.stalls.append((start, length))
+        self.phase.stalls.append((start, length))
 
     def free_sets(self, slice_number, count, bank=None):
         chosen = []
@@ -183,7 +192,7 @@ def events(rng, weights=(70, 10, 10, 10)):
 def first_then_hits():
     build = Builder("first_then_hits", 101)
     keys = [build.key() for _ in range(32)]
-    build.case.nodes = random_tree(build.rng, keys, 4, 40)
+    build.phase.nodes = random_tree(build.rng, keys, 4, 40)
     for number, key in enumerate(keys):
         build.send(3 * number, key, EVENT_OPEN)
         if number % 5 == 0:
@@ -199,7 +208,7 @@ def first_then_hits():
 def hits_one_slice():
     build = Builder("hits_one_slice", 102)
     keys = [build.key(1, set_number) for set_number in build.free_sets(1, 24)]
-    build.case.nodes = single_leaf_tree(verdict(0x0123, qos=4))
+    build.phase.nodes = single_leaf_tree(verdict(0x0123, qos=4))
     for number, key in enumerate(keys):
         build.send(4 * number, key)
     for _ in range(600):
@@ -210,7 +219,7 @@ def hits_one_slice():
 def hits_spread():
     build = Builder("hits_spread", 103)
     keys = [build.key(number % 4) for number in range(96)]
-    build.case.nodes = random_tree(build.rng, keys, 6, 60)
+    build.phase.nodes = random_tree(build.rng, keys, 6, 60)
     for number, key in enumerate(keys):
         build.send(6 * number, key, EVENT_OPEN)
     for _ in range(1200):
@@ -220,7 +229,7 @@ def hits_spread():
 
 def same_set_distance():
     build = Builder("same_set_distance", 104)
-    build.case.nodes = port_split_tree()
+    build.phase.nodes = port_split_tree()
     start = 0
 
     def flows(count, slice_number=None):
@@ -273,7 +282,7 @@ def same_set_distance():
 
 def ways_pending_evict():
     build = Builder("ways_pending_evict", 105)
-    build.case.nodes = port_split_tree()
+    build.phase.nodes = port_split_tree()
     start = 0
     for round_number in range(12):
         slice_number = round_number % 4
@@ -308,7 +317,7 @@ def ways_pending_evict():
 
 def walk_depth():
     build = Builder("walk_depth", 106)
-    build.case.nodes = ladder_tree()
+    build.phase.nodes = ladder_tree()
     start = 0
 
     def flow(port_byte, slice_number=None):
@@ -343,7 +352,7 @@ def walk_depth():
 
 def too_deep_loop():
     build = Builder("too_deep_loop", 107)
-    build.case.nodes = loop_tree()
+    build.phase.nodes = loop_tree()
     keys = []
     for dport, sport, proto in [(22, 5000, TCP), (80, 5001, TCP), (443, 5002, TCP),
                                 (8080, 5003, TCP), (53, 0x0035, UDP), (53, 0x0400, UDP),
@@ -365,7 +374,7 @@ def too_deep_loop():
 
 def request_queue_fill():
     build = Builder("request_queue_fill", 108)
-    build.case.nodes = ladder_tree()
+    build.phase.nodes = ladder_tree()
     warm = [build.key(number % 3, dport=0x0100) for number in range(24)]
     for number, key in enumerate(warm):
         build.send(5 * number, key)
@@ -382,7 +391,7 @@ def request_queue_fill():
 def output_backpressure():
     build = Builder("output_backpressure", 109)
     keys = [build.key() for _ in range(40)]
-    build.case.nodes = random_tree(build.rng, keys, 5, 40)
+    build.phase.nodes = random_tree(build.rng, keys, 5, 40)
     for number, key in enumerate(keys):
         build.send(4 * number, key)
     late = [build.key() for _ in range(12)]
@@ -402,7 +411,7 @@ def output_backpressure():
 
 def state_events():
     build = Builder("state_events", 110)
-    build.case.nodes = port_split_tree()
+    build.phase.nodes = port_split_tree()
     keys = [build.key(number % 4, dport=build.rng.choice([22, 1500])) for number in range(16)]
     start = 0
     for key in keys[:8]:
@@ -434,7 +443,7 @@ def state_events():
 
 def write_buffer_pressure():
     build = Builder("write_buffer_pressure", 111)
-    build.case.nodes = single_leaf_tree(verdict(0x0F0F, log=True))
+    build.phase.nodes = single_leaf_tree(verdict(0x0F0F, log=True))
     even = [build.key(0, set_number) for set_number in build.free_sets(0, 16, bank=0)]
     odd = [build.key(0, set_number) for set_number in build.free_sets(0, 16, bank=1)]
     for number, key in enumerate(even + odd):
@@ -463,7 +472,7 @@ def write_credit_returns():
     # Two writes to one set, a plain hit and a read of the other bank: the second write merges
     # while the older entry leaves and the hit returns its credit, three returns in one cycle.
     build = Builder("write_credit_returns", 115)
-    build.case.nodes = single_leaf_tree(verdict(0x0A0A))
+    build.phase.nodes = single_leaf_tree(verdict(0x0A0A))
     even = [build.key(2, set_number) for set_number in build.free_sets(2, 8, bank=0)]
     odd = [build.key(2, set_number) for set_number in build.free_sets(2, 4, bank=1)]
     for number, key in enumerate(even + odd):
@@ -486,7 +495,7 @@ def write_credit_returns():
 
 def walker_round_robin():
     build = Builder("walker_round_robin", 112)
-    build.case.nodes = ladder_tree()
+    build.phase.nodes = ladder_tree()
     start = 0
     for burst in range(6):
         order = [3, 2, 1, 0] if burst % 2 else [1, 3, 0, 2]
@@ -509,7 +518,7 @@ def random_mix(name, seed, flow_count, set_pool, count):
         slice_number, set_number = rng.choice(slots)
         keys.append(build.key(slice_number, set_number, dport=rng.choice([22, 80, 443, rng.getrandbits(16)]),
                               proto=rng.choice([TCP, UDP, 1])))
-    build.case.nodes = random_tree(rng, keys, 12, 120, loop_chance=0.05)
+    build.phase.nodes = random_tree(rng, keys, 12, 120, loop_chance=0.05)
     cycle = 0
     for _ in range(count):
         gap = 0 if rng.random() < 0.6 else int(rng.expovariate(0.2))
@@ -541,36 +550,261 @@ CASES = {
 }
 
 
+# PENDING FAST PATH CASES
+# Each runs with CTRL bit 0 set (_on) and clear (_off) on identical traffic. The first phase
+# installs and establishes flows under the old rules, and the commit to the second makes them
+# stale, so that a stale hit leaves a pending way that still holds the old verdict.
+
+OLD_RULES = [(443, verdict(0x0443, qos=2)), (80, verdict(0x0080)),
+             (8080, verdict(0x8080, mirror=True)), (22, verdict(0x0022, allow=False, log=True))]
+NEW_RULES = [(443, verdict(0x1443, qos=5)), (80, verdict(0x1080, allow=False, log=True)),
+             (8080, verdict(0x9080, qos=1)), (22, verdict(0x1022))]
+
+
+def port_chain_tree(rules, default=verdict(0x00FF, allow=False)):
+    nodes = {}
+    for rung, (port, result) in enumerate(rules):
+        nodes[rung] = internal(DPORT_BYTE, 0xFFFF, port, 100 + rung, rung + 1)
+        nodes[100 + rung] = leaf(result)
+    nodes[len(rules)] = leaf(default)
+    return nodes
+
+
+def establish(build, keys, start=0, spacing=6):
+    """Open every flow, then confirm each once its walk has installed; returns the next free cycle."""
+    for number, key in enumerate(keys):
+        build.send(start + spacing * number, key, EVENT_OPEN, expect="miss")
+    start += spacing * len(keys) + 300
+    for number, key in enumerate(keys):
+        build.send(start + 2 * number, key, EVENT_CONFIRM, expect="fresh")
+    return start + 2 * len(keys) + 60
+
+
+def eco_established_allow(name, ctrl):
+    build = Builder(name, 201, ctrl)
+    build.phase.nodes = port_chain_tree(OLD_RULES)
+    ports = [443, 80, 8080]
+    keys = [build.key(number % 4, dport=ports[number % 3]) for number in range(24)]
+    establish(build, keys)
+    build.commit(port_chain_tree(NEW_RULES))
+
+    # one flow at a time: stale hit, pending hits before the install, fresh hit after it
+    start = 0
+    for key in keys[:12]:
+        build.send(start, key, expect="stale")
+        for offset, event in [(1, EVENT_DATA), (2, EVENT_OPEN), (3, EVENT_CONFIRM), (5, EVENT_DATA),
+                              (8, EVENT_DATA)]:
+            build.send(start + offset, key, event, expect="fast")
+        build.send(start + 80, key, expect="fresh")
+        start += 100
+
+    # twelve stale hits back to back, then their pending hits at full rate
+    burst = keys[12:]
+    for key in burst:
+        build.send(start, key, expect="stale")
+    for _ in range(48):
+        build.send(start, build.rng.choice(burst), build.rng.choice([EVENT_DATA, EVENT_OPEN, EVENT_CONFIRM]))
+    start += 900
+    for key in keys:
+        build.send(start, key, expect="fresh")
+    return build
+
+
+def eco_pending_kinds(name, ctrl):
+    build = Builder(name, 202, ctrl)
+    build.phase.nodes = port_chain_tree(OLD_RULES)
+
+    def flows(port):
+        return [build.key(number, dport=port) for number in range(4)]
+
+    deny = flows(22)
+    new_allow = flows(443)
+    closed = flows(443)
+    confirm_on_stale = flows(8080)
+    close_first = flows(443)
+    close_stale = flows(80)
+    reference = flows(8080)
+
+    # old rules: states new, established and closed
+    established = deny + closed + close_first + close_stale + reference
+    opened = established + new_allow + confirm_on_stale
+    start = establish(build, established)
+    for number, key in enumerate(new_allow + confirm_on_stale):
+        build.send(start + 6 * number, key, EVENT_OPEN, expect="miss")
+    start += 300
+    for number, key in enumerate(closed):
+        build.send(start + 2 * number, key, EVENT_CLOSE, expect="fresh")
+    build.commit(port_chain_tree(NEW_RULES))
+
+    # a stale hit, then pending hits one cycle apart
+    start = 0
+    fast, pending = "fast", "pending"
+
+    def sequence(key, stale_event, hits):
+        nonlocal start
+        build.send(start, key, stale_event, expect="stale")
+        for offset, (event, kind) in enumerate(hits, 1):
+            build.send(start + offset, key, event, expect=kind)
+        start += 60
+
+    for key in deny:
+        sequence(key, EVENT_DATA, [(EVENT_DATA, pending), (EVENT_CONFIRM, pending), (EVENT_OPEN, pending)])
+    for key in new_allow:
+        sequence(key, EVENT_DATA, [(EVENT_DATA, pending), (EVENT_CONFIRM, pending), (EVENT_DATA, pending)])
+    for key in closed:
+        sequence(key, EVENT_DATA, [(EVENT_DATA, pending), (EVENT_OPEN, pending), (EVENT_CONFIRM, pending),
+                                   (EVENT_DATA, pending)])
+    for key in confirm_on_stale:
+        sequence(key, EVENT_CONFIRM, [(EVENT_DATA, fast), (EVENT_OPEN, fast), (EVENT_DATA, fast)])
+    for key in close_first:
+        sequence(key, EVENT_DATA, [(EVENT_CLOSE, fast), (EVENT_DATA, pending), (EVENT_OPEN, pending),
+                                   (EVENT_CONFIRM, pending)])
+    for key in close_stale:
+        sequence(key, EVENT_CLOSE, [(EVENT_DATA, pending), (EVENT_OPEN, pending)])
+    for key in reference:
+        sequence(key, EVENT_DATA, [(EVENT_DATA, fast), (EVENT_CONFIRM, fast), (EVENT_DATA, fast)])
+
+    # a way allocated by a miss stays new while pending
+    late = flows(443) + flows(8080)
+    for key in late:
+        build.send(start, key, EVENT_OPEN, expect="miss")
+        build.send(start + 1, key, EVENT_CONFIRM, expect=pending)
+        build.send(start + 2, key, EVENT_DATA, expect=pending)
+        build.send(start + 3, key, EVENT_DATA, expect=pending)
+        start += 60
+
+    # every way installed
+    start += 300
+    for key in opened + late:
+        build.send(start, key, expect="fresh")
+    return build
+
+
+def eco_hit_order(name, ctrl):
+    build = Builder(name, 203, ctrl)
+    rng = build.rng
+    build.phase.nodes = port_chain_tree(OLD_RULES)
+    old = [build.key(number % 4, dport=443 if number % 2 else 8080) for number in range(16)]
+    establish(build, old)
+    build.commit(port_chain_tree(NEW_RULES))
+
+    # new flows, four of them in the sets of old ones
+    shared = [build.key(*flow_hash(key), dport=443) for key in old[:4]]
+    spread = [build.key(number % 4, dport=8080) for number in range(12)]
+    start = establish(build, shared + spread)
+
+    # at full rate: one stale hit after another, each followed by pending hits of the
+    # latest old flows mixed with fresh hits of the new ones on every slice
+    for number, key in enumerate(old):
+        build.send(start, key, expect="stale")
+        for _ in range(19):
+            pool = old[max(0, number - 1):number + 1] if rng.random() < 0.5 else shared + spread
+            build.send(start, rng.choice(pool), events(rng, (90, 5, 5, 0)))
+    for offset, length in [(40, 6), (70, 1), (90, 3), (150, 12), (260, 2)]:
+        build.stall(start + offset, length)
+    start += 1000
+    for key in old + shared + spread:
+        build.send(start, key, expect="fresh")
+    return build
+
+
+def eco_install_race(name, ctrl):
+    build = Builder(name, 204, ctrl)
+    build.phase.nodes = port_chain_tree(OLD_RULES)
+    keys = [build.key(number % 4, dport=443) for number in range(30)]
+    establish(build, keys)
+    build.commit(port_chain_tree(NEW_RULES))
+
+    # a second hit at every distance around the install of the stale hit's walk
+    start = 0
+    for offset, key in zip(range(6, 36), keys):
+        build.send(start, key, expect="stale")
+        build.send(start + offset, key, EVENT_DATA if offset % 3 else EVENT_CLOSE)
+        start += 60
+    start += 200
+    for key in keys:
+        build.send(start, key, expect="fresh")
+    return build
+
+
+def eco_random(name, ctrl):
+    build = Builder(name, 205, ctrl)
+    rng = build.rng
+    slots = [(rng.randrange(4), rng.randrange(512)) for _ in range(32)]
+    keys = [build.key(*rng.choice(slots), dport=rng.choice([22, 80, 443, 8080, rng.getrandbits(16)]),
+                      proto=rng.choice([TCP, UDP])) for _ in range(60)]
+    for number in range(3):
+        nodes = random_tree(rng, keys, 8, 80)
+        for index, data in nodes.items():
+            if data >> 63:
+                nodes[index] = data & ~1 | int(rng.random() < 0.7)
+        if number:
+            build.commit(nodes)
+        else:
+            build.phase.nodes = nodes
+        weights = (30, 20, 40, 10) if number == 0 else (75, 6, 12, 7)
+
+        # packet trains of random flows
+        cycle = 0
+        for _ in range(250):
+            cycle += int(rng.expovariate(0.1))
+            key = rng.choice(keys)
+            for _ in range(rng.choice([1, 1, 2, 3, 4, 6])):
+                build.send(cycle, key, events(rng, weights))
+        stall_at = 0
+        while stall_at < cycle:
+            stall_at += rng.randrange(30, 250)
+            build.stall(stall_at, rng.choice([1, 2, 3, 8, 20]))
+    return build
+
+
+ECO_CASES = {f"{family.__name__}_{suffix}": partial(family, f"{family.__name__}_{suffix}", ctrl)
+             for family in (eco_established_allow, eco_pending_kinds, eco_hit_order, eco_install_race,
+                            eco_random)
+             for suffix, ctrl in (("on", 1), ("off", 0))}
+
+
 # LENGTH AND SUMMARY
 
-def settle(case):
-    """Run the case long enough for every verdict, then cut it a little after the last activity."""
-    last = case.descriptors[-1].earliest + max((start + length for start, length in case.stalls),
-                                               default=0)
-    limit = last + 20000
-    case.cycles = limit
-    trace, model = run_case(case)
-    if trace.status is None or model.stats["accepted"] != len(case.descriptors):
-        raise ModelError(f"{case.name}: does not finish in {limit} cycles")
-    quiet_from = trace.verdicts[-1][0] + 1
-    case.cycles = quiet_from + DRAIN_MARGIN
-    trace, model = run_case(case)
-    if trace.status is None:
-        raise ModelError(f"{case.name}: not quiescent at cycle {case.cycles}")
-    if len(trace.verdicts) != len(case.descriptors):
-        raise ModelError(f"{case.name}: {len(trace.verdicts)} verdicts for "
-                         f"{len(case.descriptors)} descriptors")
-    return trace, model
+def settle(case, revisions=(BASE_REVISION,)):
+    """Run each phase long enough for every verdict on every revision, then cut it a little after
+    the last one. Returns {revision: (trace, model)}."""
+    for index, phase in enumerate(case.phases):
+        partial = Case(case.name, case.ctrl, case.phases[:index + 1])
+        expected = sum(len(item.descriptors) for item in partial.phases)
+        last = phase.descriptors[-1].earliest + max((start + length for start, length in phase.stalls),
+                                                    default=0)
+        phase.cycles = last + 20000
+        quiet_from = 0
+        for revision in revisions:
+            trace, model = run_case(partial, revision)
+            if trace.status is None or model.stats["accepted"] != expected:
+                raise ModelError(f"{case.name}: phase {index} does not finish in {phase.cycles} cycles")
+            quiet_from = max(quiet_from, trace.phases[-1].verdicts[-1][0] + 1)
+        phase.cycles = quiet_from + DRAIN_MARGIN
+
+    results = {}
+    for revision in revisions:
+        trace, model = run_case(case, revision)
+        if trace.status is None:
+            raise ModelError(f"{case.name}: not quiescent at the end")
+        for index, (phase, record) in enumerate(zip(case.phases, trace.phases)):
+            if len(record.verdicts) != len(phase.descriptors):
+                raise ModelError(f"{case.name}: {len(record.verdicts)} verdicts for "
+                                 f"{len(phase.descriptors)} descriptors in phase {index}")
+        results[revision] = (trace, model)
+    return results
 
 
 def steady_hits(case, trace, first):
     """Descriptors from index first on must be accepted one per cycle and answered 8 cycles later."""
-    answered = {tag: cycle for cycle, tag, _ in trace.verdicts}
-    accepted = trace.accepted[first:]
+    phase, record = case.phases[0], trace.phases[0]
+    answered = {tag: cycle for cycle, tag, _ in record.verdicts}
+    accepted = record.accepted[first:]
     problems = []
     if any(later != earlier + 1 for earlier, later in zip(accepted, accepted[1:])):
         problems.append("hits are not accepted one per cycle")
-    if any(answered[item.tag] != cycle + 8 for item, cycle in zip(case.descriptors[first:], accepted)):
+    if any(answered[item.tag] != cycle + 8 for item, cycle in zip(phase.descriptors[first:], accepted)):
         problems.append("a hit is not answered 8 cycles after acceptance")
     return problems
 
@@ -587,7 +821,7 @@ INTENT = {
         [f"no walk of {level} levels" for level in range(2, 13) if not stats[f"walks_level_{level}"]]
         + ([] if stats["read_conflicts"] else ["contexts never meet at the node memory"])),
     "too_deep_loop": lambda case, trace, stats: (
-        [] if stats["walks_too_deep"] and any(result == 0 for _, _, result in trace.verdicts)
+        [] if stats["walks_too_deep"] and any(result == 0 for _, _, result in trace.phases[0].verdicts)
         else ["no default verdict"]),
     "request_queue_fill": lambda case, trace, stats: (
         [] if stats["queue_peak"] >= 10 else ["request queue stays short"]),
@@ -599,34 +833,116 @@ INTENT = {
         [] if stats["wb_returns_deferred"] and stats["buffer_peak"] >= 5 else ["write buffer stays empty"]),
 }
 
+# fewest fast-path hits that each case with the bit set must make
+FAST_PATH_FLOOR = {
+    "eco_established_allow": 70,
+    "eco_pending_kinds": 28,
+    "eco_hit_order": 40,
+    "eco_install_race": 5,
+    "eco_random": 10,
+}
+
+
+def accepted_lookups(case, trace, log):
+    """(phase, acceptance cycle, tag, slice, outcome) of every descriptor."""
+    outcome = dict(log)
+    rows = []
+    for number, (phase, record) in enumerate(zip(case.phases, trace.phases)):
+        for item, cycle in zip(phase.descriptors, record.accepted):
+            rows.append((number, cycle, item.tag, flow_hash(item.key)[0], outcome[item.tag]))
+    return rows
+
+
+def eco_intent(build, results):
+    case = build.case
+    fast_path = bool(case.ctrl)
+    family = case.name.rsplit("_", 1)[0]
+    trace, model = results[ECO_REVISION]
+    base_trace, _ = results[BASE_REVISION]
+    stats = model.stats
+    rows = accepted_lookups(case, trace, model.log)
+    problems = []
+
+    # outcomes the case was built for
+    outcome = dict(model.log)
+    for tag, kind in build.expected.items():
+        if kind == "fast" and not fast_path:
+            kind = "pending"
+        if outcome.get(tag) != kind:
+            problems.append(f"tag {tag:04x} is a {outcome.get(tag)} lookup, not {kind}")
+
+    # the bit clear must match the base revision exactly, the bit set must not
+    same = (trace.phases, trace.status) == (base_trace.phases, base_trace.status)
+    if fast_path:
+        if stats["fast_path_hits"] < FAST_PATH_FLOOR[family]:
+            problems.append(f"only {stats['fast_path_hits']} fast-path hits")
+        if same:
+            problems.append("the trace equals the base revision's")
+    else:
+        if stats["fast_path_hits"]:
+            problems.append("fast-path hits with the bit clear")
+        if not same:
+            problems.append("the trace differs from the base revision's")
+
+    # hit verdicts on the fixed path where vrd_ready stays high
+    answered = {(number, tag): cycle for number, record in enumerate(trace.phases)
+                for cycle, tag, _ in record.verdicts}
+    for number, cycle, tag, _, kind in rows:
+        if kind in ("fast", "fresh") and not case.phases[number].stalls and answered[number, tag] != cycle + 8:
+            problems.append(f"{kind} hit {tag:04x} is not answered 8 cycles after acceptance")
+
+    if family == "eco_hit_order" and fast_path:
+        pairs = [(first[3] == second[3]) for first, second in zip(rows, rows[1:])
+                 if second[1] == first[1] + 1 and {first[4], second[4]} == {"fast", "fresh"}]
+        if pairs.count(True) < 10 or pairs.count(False) < 10:
+            problems.append("few fast-path hits next to fresh hits on the same and on other slices")
+    if family == "eco_install_race":
+        second = {kind for number, _, tag, _, kind in rows if number == 1 and tag not in build.expected}
+        wanted = {"fast" if fast_path else "pending", "fresh"}
+        if not wanted <= second:
+            problems.append(f"second hits are only {sorted(second)}")
+    return problems
+
 
 def summary(case, trace, model):
     stats = model.stats
     levels = [str(stats[f"walks_level_{level}"]) for level in range(1, 13)]
-    low = trace.ready.count(0)
-    return (f"{case.name:22s} cycles {case.cycles:5d}  nodes {len(case.nodes):3d}  "
-            f"descriptors {len(case.descriptors):4d}  ready low {low:4d}  "
+    low = sum(record.ready.count(0) for record in trace.phases)
+    cycles = sum(phase.cycles for phase in case.phases)
+    nodes = sum(len(phase.nodes) for phase in case.phases)
+    descriptors = sum(len(phase.descriptors) for phase in case.phases)
+    return (f"{case.name:22s} cycles {cycles:5d}  nodes {nodes:3d}  "
+            f"descriptors {descriptors:4d}  ready low {low:4d}  "
             f"hits {stats['fresh_hits']:4d}  misses {stats['misses']:3d}  "
             f"pending {stats['pending_hits']:3d}  both pending {stats['misses_both_pending']:2d}  "
             f"evictions {stats['evictions']:3d}  queue peak {stats['queue_peak']:2d}  "
             f"output peak {stats['out_queue_peak']:2d}  buffer peak {stats['buffer_peak']}  "
             f"deferred {stats['wb_returns_deferred']}  merges {stats['buffer_merges']}  "
-            f"too deep {stats['walks_too_deep']}  levels {'/'.join(levels)}")
+            f"too deep {stats['walks_too_deep']}  levels {'/'.join(levels)}"
+            + (f"  phases {len(case.phases)}  stale {stats['stale_hits']}  fast path {stats['fast_path_hits']}"
+               if len(case.phases) > 1 else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the trace cases.")
     parser.add_argument("--out", type=Path, default=HERE)
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*", default=list(CASES) + list(ECO_CASES))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
     for name in args.names:
-        case = CASES[name]()
-        trace, model = settle(case)
-        problems = INTENT.get(name, lambda *_: [])(case, trace, model.stats)
+        if name in ECO_CASES:
+            build = ECO_CASES[name]()
+            case = build.case
+            results = settle(case, (ECO_REVISION, BASE_REVISION))
+            trace, model = results[ECO_REVISION]
+            problems = eco_intent(build, results)
+        else:
+            case = CASES[name]()
+            trace, model = settle(case)[BASE_REVISION]
+            problems = INTENT.get(name, lambda *_: [])(case, trace, model.stats)
         if problems:
-            sys.exit(f"{name}: {', '.join(problems)}")
+            sys.exit(f"{name}: {', '.join(problems[:8])}")
         write_case(args.out / f"{name}.case", case, GENERATOR)
         print(summary(case, trace, model))
 

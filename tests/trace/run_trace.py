@@ -12,16 +12,19 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.sgc_model import ModelError, read_case, read_trace, run_case  # noqa: E402
+from model.sgc_model import (BASE_REVISION, ECO_REVISION, ModelError, read_case,  # noqa: E402
+                             read_trace, run_case)
 
 CASES = ROOT / "tests" / "cases"
 HARNESS = ROOT / "tests" / "trace" / "sgc_trace_tb.sv"
 SHOWN_DIFFERENCES = 6
 READY_WINDOW = 48
+REVISIONS = {"base": BASE_REVISION, "eco": ECO_REVISION}
+ECO_PREFIX = "eco_"
 
 
-def write_filelist(build):
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
+def write_filelist(build, rtl_folder):
+    rtl = sorted(rtl_folder.glob("*.sv"))
     package = [path for path in rtl if path.name == "sgc_pkg.sv"]
     sources = (package + [path for path in rtl if path not in package]
                + sorted((ROOT / "tb" / "macros").glob("*.sv"))
@@ -107,16 +110,30 @@ def verdict_difference(expected, actual):
     return lines
 
 
+def show_word(value):
+    return "nothing" if value is None else f"{value:08x}"
+
+
 def compare(case, expected, actual):
     problems = list(actual.errors)
+    last = case.phases[-1].cycles
     if actual.cycles is None:
         problems.append("trace has no end line: the simulation stopped early")
-    elif actual.cycles != case.cycles:
-        problems.append(f"trace ends after {actual.cycles} cycles, the case has {case.cycles}")
-    if len(actual.ready) != case.cycles:
-        problems.append(f"trace has desc_ready for {len(actual.ready)} of {case.cycles} cycles")
-    problems += ready_difference(expected.ready, actual.ready)
-    problems += verdict_difference(expected.verdicts, actual.verdicts)
+    elif actual.cycles != last:
+        problems.append(f"trace ends after {actual.cycles} cycles, the case has {last}")
+    if len(actual.phases) != len(case.phases):
+        problems.append(f"trace has {len(actual.phases)} phases, the case has {len(case.phases)}")
+    for number, (phase, model_phase, rtl_phase) in enumerate(zip(case.phases, expected.phases,
+                                                                 actual.phases)):
+        label = f"phase {number}: " if len(case.phases) > 1 else ""
+        if len(rtl_phase.ready) != phase.cycles:
+            problems.append(f"{label}trace has desc_ready for {len(rtl_phase.ready)} of "
+                            f"{phase.cycles} cycles")
+        problems += [label + line for line in ready_difference(model_phase.ready, rtl_phase.ready)]
+        problems += [label + line
+                     for line in verdict_difference(model_phase.verdicts, rtl_phase.verdicts)]
+    if expected.ctrl != actual.ctrl:
+        problems.append(f"CTRL reads back {show_word(actual.ctrl)}; the model has {show_word(expected.ctrl)}")
     if expected.status is not None:
         if actual.status is None:
             problems.append("trace has no CORE_STATUS line")
@@ -127,7 +144,7 @@ def compare(case, expected, actual):
     return problems
 
 
-def run_one(path, command, work, timeout):
+def run_one(path, command, work, timeout, revision):
     case = read_case(path)
     folder = work / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -137,7 +154,7 @@ def run_one(path, command, work, timeout):
 
     line = f"{command} +case={shlex.quote(str(path))} +trace={shlex.quote(str(trace_path))}"
     code, seconds = run_command(line, log, timeout, folder)
-    expected, _ = run_case(case)
+    expected, _ = run_case(case, revision)
 
     if code is None:
         return case.name, seconds, [f"simulation timed out after {timeout} s", tail(log)]
@@ -158,19 +175,27 @@ def main():
         description="Run the trace cases on the RTL and compare them with the reference model.",
         epilog="Commands may use {filelist} (written by this script), {build} and {root}. "
                "The simulation command gets +case=FILE +trace=FILE appended.")
-    parser.add_argument("cases", nargs="*", type=Path, help="case files (default: all in tests/cases)")
+    parser.add_argument("cases", nargs="*", type=Path,
+                        help="case files (default: the revision's cases in tests/cases)")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="base",
+                        help="design revision that the model follows; eco adds the eco_* cases")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder (default: rtl)")
     parser.add_argument("--sim-cmd", default=os.environ.get("SIM_CMD"),
                         help="simulation command (default: $SIM_CMD)")
     parser.add_argument("--build-cmd", default=os.environ.get("SIM_BUILD_CMD"),
                         help="command run once before the cases (default: $SIM_BUILD_CMD)")
-    parser.add_argument("--build", type=Path, default=ROOT / "build" / "trace")
+    parser.add_argument("--build", type=Path,
+                        help="work folder (default: build/trace, or build/eco/trace for eco)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds for each simulation")
     args = parser.parse_args()
 
     if not args.sim_cmd:
         parser.error("no simulation command: give --sim-cmd or set SIM_CMD")
-    cases = [path.resolve() for path in args.cases] or sorted(CASES.glob("*.case"))
+    revision = REVISIONS[args.revision]
+    cases = [path.resolve() for path in args.cases] or sorted(
+        path for path in CASES.glob("*.case")
+        if args.revision == "eco" or not path.name.startswith(ECO_PREFIX))
     if not cases:
         print("no cases found", file=sys.stderr)
         return 1
@@ -179,9 +204,15 @@ def main():
         print(f"missing cases: {' '.join(missing)}", file=sys.stderr)
         return 1
 
+    rtl_folder = args.rtl.resolve()
+    if not any(rtl_folder.glob("*.sv")):
+        print(f"no RTL in {rtl_folder}", file=sys.stderr)
+        return 1
+    if args.build is None:
+        args.build = ROOT / "build" / ("trace" if args.revision == "base" else "eco/trace")
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
-    filelist = write_filelist(build)
+    filelist = write_filelist(build, rtl_folder)
     started = time.monotonic()
 
     if args.build_cmd:
@@ -195,10 +226,11 @@ def main():
 
     command = expand(args.sim_cmd, build, filelist)
     print(f"simulate: {command}")
+    print(f"revision {args.revision}, RTL in {rtl_folder}, {len(cases)} cases")
     work = build / "run"
     failed = 0
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        jobs = [pool.submit(run_one, path, command, work, args.timeout)
+        jobs = [pool.submit(run_one, path, command, work, args.timeout, revision)
                 for path in cases]
         for path, job in zip(cases, jobs):
             try:

@@ -3,8 +3,10 @@
 
 module sgc_trace_tb;
 
-  localparam int MAX_NODES = 1024;
+  localparam int MAX_PHASES = 8;
+  localparam int MAX_NODES = 1024 * MAX_PHASES;
   localparam int MAX_DESCRIPTORS = 16384;
+  localparam int MAX_STALLS = 8192;
   localparam int MAX_CYCLES = 65536;
   localparam int SETTLE_CYCLES = 64;     // clk cycles between the end of the scrub pass and cycle 0
   localparam int LOAD_ATTEMPTS = 3;
@@ -12,6 +14,7 @@ module sgc_trace_tb;
   localparam int POLL_LIMIT = 2000;
 
   // APB ADDRESSES
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_CORE_STATUS = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h00C;
@@ -78,7 +81,14 @@ module sgc_trace_tb;
   );
 
   // CASE CONTENTS
-  int           cycles;
+  // Phase p owns the nodes, descriptors and stalls from its first index up to the next phase's.
+  int           phase_count;
+  int           phase_cycles [MAX_PHASES];
+  int           phase_node_first [MAX_PHASES + 1];
+  int           phase_desc_first [MAX_PHASES + 1];
+  int           phase_stall_first [MAX_PHASES + 1];
+  bit           ctrl_given;
+  logic [31:0]  ctrl_value;
   int           node_count;
   logic [9:0]   node_index [MAX_NODES];
   logic [63:0]  node_data [MAX_NODES];
@@ -87,6 +97,9 @@ module sgc_trace_tb;
   logic [127:0] desc_key_list [MAX_DESCRIPTORS];
   logic [15:0]  desc_tag_list [MAX_DESCRIPTORS];
   logic [7:0]   desc_meta_list [MAX_DESCRIPTORS];
+  int           stall_count;
+  int           stall_start [MAX_STALLS];
+  int           stall_length [MAX_STALLS];
   bit           vrd_stalled [MAX_CYCLES];
 
   string case_path;
@@ -114,20 +127,38 @@ module sgc_trace_tb;
     logic [127:0] key;
     logic [15:0] tag;
     logic [7:0]  meta;
+    bit          started;
 
-    cycles = 0;
+    phase_count = 1;
+    phase_cycles[0] = 0;
+    phase_node_first[0] = 0;
+    phase_desc_first[0] = 0;
+    phase_stall_first[0] = 0;
+    ctrl_given = 1'b0;
+    ctrl_value = '0;
     node_count = 0;
     desc_count = 0;
-    foreach (vrd_stalled[index]) vrd_stalled[index] = 1'b0;
+    stall_count = 0;
+    started = 1'b0;
     file = $fopen(case_path, "r");
     if (file == 0) fail($sformatf("cannot open case %s", case_path));
     line_number = 0;
     while ($fgets(line, file) != 0) begin
       line_number++;
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
-      if ($sscanf(line, "cycles %d", number) == 1) begin
+      if (!started && $sscanf(line, "ctrl %h", data) == 1) begin
+        ctrl_given = 1'b1;
+        ctrl_value = data[31:0];
+      end else if (line.len() >= 6 && line.substr(0, 5) == "commit") begin
+        if (phase_count == MAX_PHASES) fail("too many phases");
+        phase_cycles[phase_count] = 0;
+        phase_node_first[phase_count] = node_count;
+        phase_desc_first[phase_count] = desc_count;
+        phase_stall_first[phase_count] = stall_count;
+        phase_count++;
+      end else if ($sscanf(line, "cycles %d", number) == 1) begin
         if (number <= 0 || number > MAX_CYCLES) fail($sformatf("cycle count %0d out of range", number));
-        cycles = number;
+        phase_cycles[phase_count - 1] = number;
       end else if ($sscanf(line, "node %h %h", first, data) == 2) begin
         if (node_count == MAX_NODES) fail("too many nodes");
         node_index[node_count] = first[9:0];
@@ -141,15 +172,22 @@ module sgc_trace_tb;
         desc_meta_list[desc_count] = meta;
         desc_count++;
       end else if ($sscanf(line, "stall %d %d", first, second) == 2) begin
-        for (int cycle = first; cycle < first + second && cycle < MAX_CYCLES; cycle++) begin
-          vrd_stalled[cycle] = 1'b1;
-        end
+        if (stall_count == MAX_STALLS) fail("too many stalls");
+        stall_start[stall_count] = first;
+        stall_length[stall_count] = second;
+        stall_count++;
       end else begin
         fail($sformatf("%s:%0d: cannot read %s", case_path, line_number, line));
       end
+      started = 1'b1;
     end
     $fclose(file);
-    if (cycles == 0) fail("case has no cycle count");
+    phase_node_first[phase_count] = node_count;
+    phase_desc_first[phase_count] = desc_count;
+    phase_stall_first[phase_count] = stall_count;
+    for (int phase = 0; phase < phase_count; phase++) begin
+      if (phase_cycles[phase] == 0) fail($sformatf("phase %0d has no cycle count", phase));
+    end
   endtask
 
   // APB
@@ -217,17 +255,27 @@ module sgc_trace_tb;
     end
   endtask
 
-  task automatic load_rules();
+  // Load a phase's nodes into the idle bank and commit them. Before a later phase the traffic of
+  // the previous one must have drained, or the node writes would be refused.
+  task automatic load_rules(input int phase);
     logic [31:0] status;
+    logic [3:0]  generation;
     bit          error;
     bit          loaded;
     int          polls;
 
+    if (phase > 0) begin
+      generation = phase[3:0];
+      apb_read(ADDR_CORE_STATUS, status, error);
+      if (error) fail("CORE_STATUS read fails");
+      if (!status[4 + !generation[0]]) fail($sformatf("phase %0d ends with traffic in flight", phase - 1));
+    end
+
     loaded = 1'b0;
     for (int attempt = 0; attempt < LOAD_ATTEMPTS && !loaded; attempt++) begin
-      clear_reset_seen(attempt == 0);
+      clear_reset_seen(phase == 0 && attempt == 0);
       loaded = 1'b1;
-      for (int node = 0; node < node_count && loaded; node++) begin
+      for (int node = phase_node_first[phase]; node < phase_node_first[phase + 1] && loaded; node++) begin
         apb_write(ADDR_NODE_ADDR, {22'd0, node_index[node]}, error);
         loaded &= !error;
         apb_write(ADDR_NODE_DATA_LO, node_data[node][31:0], error);
@@ -251,19 +299,64 @@ module sgc_trace_tb;
       apb_read(ADDR_CORE_STATUS, status, error);
       if (error) fail("CORE_STATUS read fails");
     end while (status[6]);
-    if (status[3:0] != 4'd1 || !status[8] || status[7]) begin
-      fail($sformatf("unexpected CORE_STATUS %08h after the commit", status));
+    generation = 4'(phase + 1);
+    if (status[3:0] != generation || !status[7 + generation[0]] || status[8 - generation[0]] != (phase > 0)) begin
+      fail($sformatf("unexpected CORE_STATUS %08h after the commit of phase %0d", status, phase));
     end
+  endtask
+
+  // Replay one phase from cycle 0, which starts at the next rising edge.
+  task automatic run_phase(input int phase);
+    int next;
+    bit offered;
+    bit accepted;
+
+    foreach (vrd_stalled[index]) vrd_stalled[index] = 1'b0;
+    for (int stall = phase_stall_first[phase]; stall < phase_stall_first[phase + 1]; stall++) begin
+      for (int cycle = stall_start[stall]; cycle < stall_start[stall] + stall_length[stall] && cycle < MAX_CYCLES;
+           cycle++) begin
+        vrd_stalled[cycle] = 1'b1;
+      end
+    end
+
+    if (phase > 0) $fwrite(trace_file, "P %0d\n", phase);
+    @(posedge clk);
+    next = phase_desc_first[phase];
+    for (int cycle = 0; cycle < phase_cycles[phase]; cycle++) begin
+      @(negedge clk);
+      if ($isunknown(desc_ready) || $isunknown(vrd_valid)) begin
+        fail($sformatf("desc_ready or vrd_valid unknown in cycle %0d of phase %0d", cycle, phase));
+      end
+      offered = next < phase_desc_first[phase + 1] && desc_earliest[next] <= cycle;
+      accepted = offered && desc_ready;
+      desc_valid = offered;
+      desc_key = offered ? desc_key_list[next] : '0;
+      desc_tag = offered ? desc_tag_list[next] : '0;
+      desc_meta = offered ? desc_meta_list[next] : '0;
+      vrd_ready = !vrd_stalled[cycle];
+      $fwrite(trace_file, "R %0d %0d\n", cycle, desc_ready);
+      if (vrd_valid && vrd_ready) begin
+        if ($isunknown({vrd_tag, vrd_result})) fail($sformatf("unknown verdict in cycle %0d", cycle));
+        $fwrite(trace_file, "V %0d %04h %06h\n", cycle, vrd_tag, vrd_result);
+      end
+      if (accepted) next++;
+      @(posedge clk);
+    end
+
+    // quiet ports
+    @(negedge clk);
+    desc_valid = 1'b0;
+    desc_key = '0;
+    desc_tag = '0;
+    desc_meta = '0;
+    vrd_ready = 1'b1;
   endtask
 
   // RUN
   initial begin
-    int          cycle;
-    int          next;
-    bit          offered;
-    bit          accepted;
     logic [31:0] status;
     logic [31:0] drops;
+    logic [31:0] ctrl;
     bit          error;
 
     if (!$value$plusargs("case=%s", case_path)) fail("no +case=FILE");
@@ -281,46 +374,29 @@ module sgc_trace_tb;
 
     // Both resets pass through synchronizers, and a transfer started inside them never completes.
     repeat (10) @(posedge pclk);
-    load_rules();
-    repeat (SETTLE_CYCLES) @(posedge clk);
 
-    // cycle 0 starts at this edge
-    @(posedge clk);
-    next = 0;
-    for (cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk);
-      if ($isunknown(desc_ready) || $isunknown(vrd_valid)) begin
-        fail($sformatf("desc_ready or vrd_valid unknown in cycle %0d", cycle));
-      end
-      offered = next < desc_count && desc_earliest[next] <= cycle;
-      accepted = offered && desc_ready;
-      desc_valid = offered;
-      desc_key = offered ? desc_key_list[next] : '0;
-      desc_tag = offered ? desc_tag_list[next] : '0;
-      desc_meta = offered ? desc_meta_list[next] : '0;
-      vrd_ready = !vrd_stalled[cycle];
-      $fwrite(trace_file, "R %0d %0d\n", cycle, desc_ready);
-      if (vrd_valid && vrd_ready) begin
-        if ($isunknown({vrd_tag, vrd_result})) fail($sformatf("unknown verdict in cycle %0d", cycle));
-        $fwrite(trace_file, "V %0d %04h %06h\n", cycle, vrd_tag, vrd_result);
-      end
-      if (accepted) next++;
-      @(posedge clk);
+    // The base revision reads CTRL as 0, so the value read back goes into the trace.
+    if (ctrl_given) begin
+      apb_write(ADDR_CTRL, ctrl_value, error);
+      if (error) fail("CTRL write fails");
+      apb_read(ADDR_CTRL, ctrl, error);
+      if (error) fail("CTRL read fails");
+      $fwrite(trace_file, "C %08h\n", ctrl);
     end
 
-    // quiet ports, then the sticky status
-    @(negedge clk);
-    desc_valid = 1'b0;
-    desc_key = '0;
-    desc_tag = '0;
-    desc_meta = '0;
-    vrd_ready = 1'b1;
+    for (int phase = 0; phase < phase_count; phase++) begin
+      load_rules(phase);
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      run_phase(phase);
+    end
+
+    // sticky status
     apb_read(ADDR_CORE_STATUS, status, error);
     if (error) fail("CORE_STATUS read fails at the end");
     apb_read(ADDR_DROP_COUNT, drops, error);
     if (error) fail("DROP_COUNT read fails at the end");
     $fwrite(trace_file, "S %08h %08h\n", status, drops);
-    $fwrite(trace_file, "E %0d\n", cycles);
+    $fwrite(trace_file, "E %0d\n", phase_cycles[phase_count - 1]);
     $fclose(trace_file);
     trace_file = 0;
     $finish;
