@@ -8,3 +8,10 @@ proc pnr_keep_layers {nets layers} {
 proc pnr_limit_repairs {} {
   set_signoff_parts -noise_cures 0
 }
+
+# The routed design takes on a new netlist: registers, block pins and ports get the new netlist's signals, the
+# cells that still serve stay, and new cells get a place near their neighbours, not yet a legal one. Returns
+# the number of nets whose pins changed.
+proc pnr_take_netlist {netlist} {
+  return [update_netlist $netlist]
+}
