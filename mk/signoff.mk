@@ -3,16 +3,19 @@
 # top's level check reads the slice's run, and then the project's own scripts on the final databases.
 .PHONY: signoff signoff-slice signoff-top signoff-scripts
 
+# Flags for every whole run, such as --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-scripts
 
 signoff-slice: slice-gds slice-abstract slice-picture
-	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice top-gds top-picture
-	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: signoff-top
-	$(MAKE) own-checks top-flat-timing top-flat-clock \
+	$(MAKE) own-checks top-flat-timing top-flat-clock top-boundary-hold \
 	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice
 
 # The default goal builds the top as well.
