@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import struct
 import sys
 from pathlib import Path
 
@@ -60,9 +61,38 @@ def force_unknown(text, signal):
     return text[:end] + block + text[end:]
 
 
+def double_structure(data, name):
+    """Gives one structure of a GDS each of its elements twice, as a second read into the same cell does."""
+    position = 0
+    inside = False
+    element_start = None
+    elements = []
+    end = None
+    while position + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[position:position + 4])
+        if length < 4:
+            raise ValueError(f"broken record at byte {position}")
+        if record == 0x0606:
+            inside = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace") == name
+        elif inside and record in (0x0800, 0x0900, 0x0A00, 0x0B00, 0x0C00, 0x2D00):
+            element_start = position
+        elif inside and record == 0x1100 and element_start is not None:
+            elements.append(data[element_start:position + length])
+            element_start = None
+        elif inside and record == 0x0700:
+            end = position
+            break
+        position += length
+    if end is None or not elements:
+        raise ValueError(f"the GDS has no structure {name} with elements")
+    print(f"{len(elements)} elements of {name} written twice")
+    return data[:end] + b"".join(elements) + data[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF or RTL file.")
-    parser.add_argument("fault", choices=["cut-chain", "scan-enable-low", "more-slvt", "move-pin", "force-x"])
+    parser.add_argument("fault", choices=["cut-chain", "scan-enable-low", "more-slvt", "move-pin", "force-x",
+                                          "double-structure"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--name", help="the pin or signal to move or force")
@@ -70,6 +100,11 @@ def main():
     args = parser.parse_args()
 
     try:
+        if args.fault == "double-structure":
+            data = double_structure(Path(args.source).read_bytes(), args.name)
+            Path(args.copy).parent.mkdir(parents=True, exist_ok=True)
+            Path(args.copy).write_bytes(data)
+            return 0
         text = Path(args.source).read_text()
         if args.fault == "cut-chain":
             text = tie_pin(text, "SI", 0.5)
@@ -81,7 +116,7 @@ def main():
             text = move_pin(text, args.name, args.edge)
         else:
             text = force_unknown(text, args.name)
-    except (OSError, ValueError, AttributeError) as error:
+    except (OSError, ValueError, AttributeError, struct.error) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
     Path(args.copy).parent.mkdir(parents=True, exist_ok=True)

@@ -83,9 +83,11 @@ define expect_failure
 	@echo "$(1): fails as expected: $$(grep -m 1 -e '$(3)' $(SELFTEST_DIR)/$(1).log)"
 endef
 
-.PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline
+.PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
+        selftest-gds-structures
 
-checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline
+checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
+  selftest-gds-structures
 
 selftest-scan-cut:
 	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
@@ -111,3 +113,9 @@ selftest-outline:
 	python3 checks/faults.py move-pin $(TOP_CHECK_DEF) $(SELFTEST_DIR)/outline/$(TOP).def --name vrd_valid
 	$(call expect_failure,outline,$(TOP_OUTLINE) --def $(SELFTEST_DIR)/outline/$(TOP).def,\
 	  vrd_valid is not on the east edge)
+
+selftest-gds-structures:
+	python3 checks/faults.py double-structure $(SLICE_DIR)/6_final.gds $(SELFTEST_DIR)/gds/$(SLICE).gds \
+	  --name INVx1_ASAP7_75t_L
+	$(call expect_failure,gds_structures,python3 checks/gds_structures.py $(SELFTEST_DIR)/gds/$(SLICE).gds,\
+	  INVx1_ASAP7_75t_L is defined 2 times over)
