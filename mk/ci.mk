@@ -9,10 +9,10 @@ SIGNOFF_JOBS ?= 8
 bench: bench-top bench-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_bench
+	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top_bench
 
 bench-slice:
-	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_bench
+	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
 
 # The slice is judged on its placed database, the top on its synthesized netlist.
 early: early-slice early-top
