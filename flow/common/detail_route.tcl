@@ -16,10 +16,10 @@ set route_options [list -output_drc $reports/5_2_drt.drc.rpt -bottom_routing_lay
   -top_routing_layer $max_routing_layer -droute_end_iter $drt_end_iteration -verbose 1]
 detailed_route {*}$route_options
 
-# POST-ROUTE HOLD
+# POST-ROUTE REPAIR
 # Port budgets follow the routed tree, so input paths can lose a few ps of hold at FF once routed. One round
-# of repair on extracted parasitics mends the ends that come within the guard of missing, and the router
-# finishes the nets it touched.
+# of repair on extracted parasitics mends the ends that come within the guard of missing, and the slew and
+# load of routed nets that a detour took over their limits, and the router finishes the nets it touched.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_2_drt.spef
 read_spef $results/5_2_drt.spef
@@ -27,8 +27,10 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FUNC)
 report_corner_timing 5_2_drt_route
 add_hold_guard $drt_hold_guard $results/5_2_drt.sdc
-if {[sta::worst_slack_cmd min] < 0} {
+report_check_types -max_slew -max_capacitance -violators > $reports/5_2_drt_route.rules.rpt
+if {[sta::worst_slack_cmd min] < 0 || [file size $reports/5_2_drt_route.rules.rpt] > 0} {
   global_route -start_incremental
+  repair_design -slew_margin $drt_slew_margin -cap_margin $drt_cap_margin
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $drt_hold_margin
   detailed_placement

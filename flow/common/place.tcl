@@ -27,6 +27,9 @@ buffer_unbuffered_ports $port_buffer $port_buffer_skip
 # REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+# The setup repair removes buffers it finds in the way, port buffers among them, so every port is buffered
+# again before legalization.
+buffer_unbuffered_ports $port_buffer $port_buffer_skip
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,6 +18,8 @@ set grt_hold_margin -0.001
 # rerouting takes.
 set drt_end_iteration 64
 set drt_hold_margin -0.001
+set drt_slew_margin 5
+set drt_cap_margin 5
 set drt_hold_guard 5.0
 
 # FILL

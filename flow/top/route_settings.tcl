@@ -20,6 +20,8 @@ set grt_hold_margin -0.001
 # view, so the plan sets the guard at 10 ps.
 set drt_end_iteration 64
 set drt_hold_margin -0.001
+set drt_slew_margin 5
+set drt_cap_margin 5
 set drt_hold_guard 10.0
 
 # FILL
