@@ -172,8 +172,19 @@ A descriptor whose flow is cached with a fresh verdict (a fresh hit) is
 answered on a fixed path. With ``vrd_ready`` high, its verdict is
 transferred exactly 8 cycles after its descriptor, which is within the
 limit of 9. With ``desc_valid`` and ``vrd_ready`` held high and only fresh
-hits offered, ``desc_ready`` stays high and one descriptor is accepted in
-every cycle.
+hits offered that leave their entry unchanged, ``desc_ready`` stays high
+and one descriptor is accepted in every cycle. The exception is a scrub
+pass, during which ``desc_ready`` falls for one cycle whenever a slice has
+found no free cycle for a scrub step in 256 cycles.
+
+A hit that changes its connection state writes its set, and keeps its
+write credit until the slice's write buffer has written the set to memory,
+at least two cycles longer than a hit that writes nothing. The buffer
+writes a bank only in a cycle in which that bank is not being read. One
+slice therefore accepts hits that write different sets at no more than 6
+in every 7 cycles, and at one in every 2 cycles when they all fall in one
+bank. Beyond that rate ``desc_ready`` falls. Hits that write and are spread
+over the slices can keep the full rate.
 
 Only one order is kept. Verdicts of fresh hits leave in the order in which
 their descriptors were accepted. Every other verdict comes from a walk and
@@ -253,9 +264,10 @@ The outcomes are, in order of precedence:
 
 The state advances on the descriptor's event as follows. A close event
 gives closed from any state. An open event gives new from closed. A
-confirm event gives established from new, except on a pending way. Every
-other combination keeps the state. The victim bit of each slice is 0
-after reset.
+confirm event gives established from new, except on a way that is pending
+before the operation. A stale hit sets pending only in the same operation,
+so its own confirm still gives established. Every other combination keeps
+the state. The victim bit of each slice is 0 after reset.
 
 A walk's verdict is always returned for its descriptor's tag. A walk with
 install rights then writes its verdict into its way and clears pending,
@@ -518,9 +530,9 @@ whose stored verdict allows and whose stored state is established returns
 that verdict on the fixed hit path, without a walk. Such a way is one that
 a stale hit has set pending after a commit, so an established flow that the
 previous rules allowed keeps its hit latency while its walk in the new
-generation is outstanding. With the bit clear, revision 1.1 behaves exactly
-as revision 1.0. Ports, formats, sizes and every other register are
-unchanged.
+generation is outstanding. With the bit clear, revision 1.1 behaves at
+the ports exactly as revision 1.0. Ports, formats, sizes and every other
+register are unchanged.
 
 Enable bit
 ~~~~~~~~~~
@@ -549,13 +561,16 @@ In revision 1.1 ``CTRL`` holds one bit:
 ``CTRL`` stays a local register in the ``pclk`` domain, so an access to it
 completes with no wait state, also while the core is in reset. A core
 reset does not change it. Software can tell the revisions apart by writing
-1 to ``CTRL`` and reading it back, because revision 1.0 returns 0.
+1 to ``CTRL`` and reading it back, because revision 1.0 returns 0. On
+revision 1.1 that write has enabled the fast path, so after the probe
+software writes 0, or the value it wants, to ``CTRL``.
 
 The bit reaches the core through a two-flop synchronizer on ``clk`` at the
 top level, whose reset value is 0 and which is reset by the core reset.
 Its output drives the ``cfg_spare`` input of every slice, which revision
-1.0 leaves unread. The slice reads ``cfg_spare`` in stage C, where the
-outcome of a lookup is decided, either directly or through one register.
+1.0 leaves unread. Each slice registers ``cfg_spare`` once at its input,
+under the slice's own reset, and stage C, where the outcome of a lookup is
+decided, reads that register.
 
 Lookup outcomes
 ~~~~~~~~~~~~~~~
@@ -565,11 +580,10 @@ Changing the bit) and the matching way, as it stands when the lookup is
 performed, meets all of these conditions:
 
 * The way is pending.
+* Its generation equals the descriptor's stamp.
 * Its stored verdict has allow (bit 0) set.
 * Its stored connection state is established (1). This is the state held
   in the way before the descriptor's own event is applied.
-
-The way's generation is not compared with the descriptor's stamp.
 
 The outcomes of section Flow cache behaviour then become:
 
@@ -579,17 +593,21 @@ The outcomes of section Flow cache behaviour then become:
    * - case
      - ``PENDING_FAST_PATH`` = 0
      - ``PENDING_FAST_PATH`` = 1
-   * - hit on a pending way, stored verdict allows, stored state established
+   * - hit on a pending way of the stamp's generation, stored verdict allows,
+       stored state established
      - as revision 1.0: verdict from the walk, state advances, walk request
        without install rights
      - the stored verdict on the fixed hit path, state advances, no walk
        request
-   * - hit on a pending way, stored verdict denies or stored state new or closed
+   * - hit on a pending way of another generation, or whose stored verdict
+       denies, or whose stored state is new or closed
      - as revision 1.0
      - as revision 1.0
    * - stale hit (not pending)
-     - as revision 1.0
-     - as revision 1.0
+     - as revision 1.0, except that the verdict is kept only when
+       ``(G - gen) mod 16`` is 1, and is otherwise replaced by the default
+       verdict
+     - as for ``PENDING_FAST_PATH`` = 0
    * - fresh hit
      - as revision 1.0
      - as revision 1.0
@@ -604,14 +622,24 @@ The outcomes of section Flow cache behaviour then become:
      - as revision 1.0
 
 "As revision 1.0" includes the verdict, the entry update, the walk request,
-the latency and the ordering of that row. A fast-path hit behaves as
-follows:
+the latency and the ordering of that row.
+
+A way that is not pending and two or more generations behind is
+invalidated by the scrub pass after a commit, but a lookup can reach it
+before the pass does. A stale hit on such a way stores the default
+verdict, which denies, instead of keeping the old one, so that the fast
+path never returns a verdict from rules two or more commits old. This is
+done with the bit set or clear, so the stored contents never depend on the
+bit. It cannot be seen at the ports with the bit clear, because the
+verdict of a pending way is only read by the fast path and only replaced
+by its install.
+
+A fast-path hit behaves as follows:
 
 * Its verdict is the whole 24-bit verdict stored in the way, after every
-  earlier operation on the set. For a way that a stale hit made pending,
-  this verdict was walked in an earlier generation than the descriptor's
-  stamp. When a further commit comes while the way is still pending, the
-  verdict can be two generations older than the stamp.
+  earlier operation on the set. It was walked in the generation just before
+  the descriptor's stamp, because the way was made pending by a stale hit
+  of that stamp on a way one generation behind.
 * The entry is updated exactly as on any pending hit. The state advances
   on the descriptor's event by the rule for a pending way. Pending,
   generation, verdict and key are unchanged, and so is the slice's victim
@@ -622,8 +650,10 @@ follows:
   its descriptor, as for a fresh hit. Verdicts of fresh hits and fast-path
   hits leave together in the order in which their descriptors were
   accepted, and a walk's verdict may still leave before or after any of
-  them. With ``desc_valid`` and ``vrd_ready`` held high and only fresh and
-  fast-path hits offered, ``desc_ready`` stays high.
+  them. The acceptance rate of section Hit timing and ordering holds for
+  fresh and fast-path hits together. A fast-path hit writes its set only
+  when its event changes the state, which on an established way is a close
+  event.
 
 Because the decision uses the stored state, a close event on a pending,
 established way that allows takes the fast path and gets the stored
@@ -635,19 +665,28 @@ The walk that made the way pending is not affected. Its verdict is
 returned for its own descriptor, and its install is performed or dropped
 by the rule of revision 1.0. A fast-path hit never changes the pending bit
 or the generation, so it never causes a dropped install. After the install
-the way is fresh and holds the walked verdict, which may deny.
+the way holds the walked verdict, which may deny, and a hit on it is judged
+as in section Flow cache behaviour. It is fresh only when its stamp equals
+the installed generation.
 
 A way allocated by a miss is pending in state new and cannot become
 established while pending, so it never takes the fast path, whatever
-verdict it holds, and a first packet always walks. Only a stale hit leaves
-a way that qualifies: on an established way that allows, or on a new way
-that allows when its own event is a confirm.
+verdict it holds, and a first packet always walks. Only a stale hit one
+generation behind leaves a way that qualifies, and only for descriptors of
+the same stamp: on an established way that allows, or on a new way that
+allows when its own event is a confirm.
 
 With the bit set, a commit that stops allowing an established flow takes
-effect for that flow only when the flow's walk in the new generation has
-installed. Until then its packets get the allow verdict of the previous
-rules. The delay is that of one walk, including its wait in the request
-queue.
+effect for that flow when the flow's first walk with install rights that
+is stamped with the new generation has installed. That walk starts at the
+flow's first stale hit in the new generation, and from then until its
+install the flow's later packets can get the allow verdict of the previous
+rules.
+While an older walk of the flow is still outstanding, its way stays
+pending with the older generation, so the flow's packets walk in the new
+generation and no stale hit can come. Measured from the commit, the delay
+is therefore the rest of that older walk and one whole walk, each with its
+wait in the request queue.
 
 A fast-path hit is a hit verdict for every count that this specification
 defines, and counts exactly as a fresh hit does:
@@ -673,9 +712,9 @@ was accepted, measured from that ``pclk`` edge:
 
    * - descriptor accepted at a ``clk`` edge
      - value that applies
-   * - more than 3 cycles (3.75 ns) before the ``pclk`` edge
+   * - more than 2 cycles (2.5 ns) before the ``pclk`` edge
      - the old value
-   * - from 3 cycles to 1 cycle (1.25 ns) before the ``pclk`` edge
+   * - from 2 cycles to 1 cycle (1.25 ns) before the ``pclk`` edge
      - either value
    * - less than 1 cycle before the ``pclk`` edge, or after it
      - the new value
@@ -686,24 +725,28 @@ crossing budget in the Inula-SGC implementation plan, section Budgets), so the
 synchronizer output still holds the old value after a ``clk`` edge less than
 one cycle after the write, and holds the new value after every edge more
 than two cycles after it. A descriptor accepted at edge 0 is decided in
-stage C, between edges 4 and 5, with the synchronizer output as it stood
-after edge 4, or after edge 3 when the slice registers ``cfg_spare``. Both
-readings are allowed. Each descriptor is decided once, so it gets exactly
-one consistent outcome even inside the window. Every descriptor accepted
-after the write has completed gets the new value.
+stage C, between edges 4 and 5, from the slice's register of ``cfg_spare``,
+which after edge 4 holds the synchronizer output as it stood after edge 3.
+Each descriptor is decided once, so it gets exactly one consistent outcome
+even inside the window. Every descriptor accepted after the write has
+completed gets the new value.
 
 An APB reset alone clears the bit at the third ``pclk`` edge after
 ``presetn`` falls, and that edge takes the place of the write's completion
 in the table above. Classification goes on without a break, and the fast
 path stops within the window.
 
-A core reset alone leaves ``CTRL`` unchanged. The synchronizer is held at 0
-during the reset and takes the bit again within two cycles after the
-core's synchronized reset ends, about 4 cycles after ``rst_n`` rises. This
-is long before ``desc_ready`` rises again, so every descriptor accepted
-after a core reset sees the value held in ``CTRL``. Because a core reset
-leaves every way invalid, the fast path can be seen again only after a
-commit.
+A core reset alone leaves ``CTRL`` unchanged. The synchronizer and the
+slices' registers of ``cfg_spare`` are held at 0 during the reset. The
+synchronizer takes the bit again within two cycles after the core's
+synchronized reset ends, about 4 cycles after ``rst_n`` rises, and the
+slices' registers one cycle later. This is long before ``desc_ready``
+rises again, so every descriptor accepted after a core reset sees the
+value held in ``CTRL``. A core reset leaves every way invalid, and walks
+before the first commit return the default verdict, which denies. The fast
+path can therefore be seen again only after two commits: ways installed
+after the first can allow, and a stale hit after the second makes them
+qualify.
 
 Nothing else changes on either reset.
 
@@ -719,9 +762,9 @@ drain, no commit and no core access.
   write completes sends a pending hit to the walker. Verdicts decided
   before may still wait in the output queue while ``vrd_ready`` is low.
 * When a commit must apply to every established flow at once, software
-  clears the bit before it writes ``COMMIT`` and keeps it clear for as
-  long as that is needed. Setting it again lets the ways that are still
-  pending take the fast path.
+  clears the bit, performs the commit, and keeps the bit clear until the
+  next commit has been performed. From then on a fast-path hit returns a
+  verdict walked under the committed rules or later ones.
 
 Concurrent requests in revision 1.1:
 
@@ -733,8 +776,9 @@ Concurrent requests in revision 1.1:
    * - a ``CTRL`` write and descriptors in flight
      - as the table in Changing the bit
    * - a fast-path hit and the install of the same way
-     - performed in arrival order at the slice; after the install the hit is a
-       fresh hit on the walked verdict
+     - performed in arrival order at the slice; after the install a hit is
+       judged as in section Flow cache behaviour, fresh only when its stamp
+       equals the installed generation
    * - a fast-path hit with a close event and a later hit on the same way
      - the later hit finds the way closed and goes to the walker
    * - verdicts of fresh hits and fast-path hits

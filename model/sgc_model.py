@@ -134,8 +134,9 @@ class Context:
 # SLICE
 
 class Slice:
-    def __init__(self, number, stats, log):
+    def __init__(self, number, stats, log, revision=BASE_REVISION):
         self.number = number
+        self.revision = revision
         self.stats = stats
         self.log = log  # (tag, outcome) of every lookup, in stage C order
         self.sets = [[Way(), Way()] for _ in range(SETS)]
@@ -162,7 +163,8 @@ class Slice:
             way = ways[hits[0]]
             if way.pending:
                 # The decision reads the stored state, before this descriptor's event.
-                fast = self.fast_path and way.verdict & 1 and way.state == STATE_ESTABLISHED
+                fast = (self.fast_path and way.gen == op.gen and way.verdict & 1
+                        and way.state == STATE_ESTABLISHED)
                 state = advance_state(way.state, event, True)
                 op.writes = state != way.state
                 way.state = state
@@ -176,6 +178,9 @@ class Slice:
                 self.log.append((op.tag, "pending"))
                 return
             if is_stale(op.gen, way.gen):
+                # Revision 1.1 keeps only a verdict one generation old, whatever the enable bit.
+                if self.revision == ECO_REVISION and (op.gen - way.gen) % 16 != 1:
+                    way.verdict = DEFAULT_RESULT
                 way.pending = True
                 way.gen = op.gen
                 way.state = advance_state(way.state, event, False)
@@ -446,7 +451,7 @@ class SgcModel:
         self.grant = None  # context granted at the last edge
         self.drain = [0, 0]
 
-        self.slices = [Slice(number, self.stats, self.log) for number in range(SLICES)]
+        self.slices = [Slice(number, self.stats, self.log, revision) for number in range(SLICES)]
         self.walker = Walker({1: dict(nodes)}, self.committed, self.stats)
 
         self.merge = None

@@ -2,15 +2,17 @@
 import argparse
 import random
 import sys
+from collections import Counter
 from functools import partial
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1]))
 
-from model.sgc_model import (BASE_REVISION, ECO_REVISION, EVENT_CLOSE, EVENT_CONFIRM,  # noqa: E402
-                             EVENT_DATA, EVENT_OPEN, Case, Descriptor, ModelError, Phase, fold_key,
-                             flow_hash, rotl16, run_case, write_case)
+from model.sgc_model import (BASE_REVISION, DEFAULT_RESULT, ECO_REVISION, EVENT_CLOSE,  # noqa: E402
+                             EVENT_CONFIRM, EVENT_DATA, EVENT_OPEN, STATE_ESTABLISHED, Case,
+                             Descriptor, ModelError, Operation, Phase, Slice, Way, fold_key, flow_hash,
+                             rotl16, run_case, write_case)
 
 GENERATOR = "tests/cases/gen_cases.py"
 DRAIN_MARGIN = 24
@@ -758,9 +760,70 @@ def eco_random(name, ctrl):
     return build
 
 
+def eco_two_commits(name, ctrl):
+    build = Builder(name, 206, ctrl)
+    build.phase.nodes = port_chain_tree(OLD_RULES)
+    ports = [443, 80, 8080]
+    old = [build.key(number % 4, dport=ports[number % 3]) for number in range(12)]
+    establish(build, old)
+
+    # Two commits with no traffic between them: the old flows are two generations behind and
+    # their ways are scrubbed, so they walk again however their old verdicts read.
+    build.commit(port_chain_tree(NEW_RULES))
+    build.commit(port_chain_tree(NEW_RULES))
+    start = 0
+    for key in old:
+        build.send(start, key, expect="miss")
+        for offset in (1, 2, 3, 5, 8):
+            build.send(start + offset, key, expect="pending")
+        start += 60
+    start += 300
+    for number, key in enumerate(old):
+        build.send(start + 2 * number, key, EVENT_CONFIRM, expect="fresh")
+    late = [build.key(number % 4, dport=ports[number % 3]) for number in range(12)]
+    establish(build, late, start + 2 * len(old) + 60)
+
+    # one commit on: every allowed flow takes the fast path again
+    build.commit(port_chain_tree(OLD_RULES))
+    start = 0
+    for key in old + late:
+        allowed = field_of(key, 0, DPORT_BYTE) != 80
+        build.send(start, key, expect="stale")
+        for offset in (1, 2, 3, 5, 8):
+            build.send(start + offset, key, expect="fast" if allowed else "pending")
+        start += 60
+    start += 300
+    for key in old + late:
+        build.send(start, key, expect="fresh")
+    return build
+
+
+def check_far_stale():
+    """Phases start quiet and after the scrub pass, so no case reaches a stale hit two generations
+    behind or a pending way older than its lookup. Both are checked on a model slice instead."""
+    problems = []
+    for fast_path in (False, True):
+        part = Slice(0, Counter(), [], ECO_REVISION)
+        part.fast_path = fast_path
+        part.sets[0][0] = Way(True, False, STATE_ESTABLISHED, 1, verdict(0x0443), 0x1234)
+        for tag in range(2):
+            part.lookup(Operation(False, 0, 0, tag, 3, key=0x1234))
+        kinds = [kind for _, kind in part.log]
+        if kinds != ["stale", "pending"] or part.sets[0][0].verdict != DEFAULT_RESULT:
+            problems.append(f"a stale hit two generations behind gives {kinds}")
+
+        part.sets[0][0] = Way(True, True, STATE_ESTABLISHED, 2, verdict(0x0443), 0x1234)
+        part.log.clear()
+        part.lookup(Operation(False, 0, 0, 2, 3, key=0x1234))
+        kinds = [kind for _, kind in part.log]
+        if kinds != ["pending"]:
+            problems.append(f"a pending way one generation behind its lookup gives {kinds}")
+    return problems
+
+
 ECO_CASES = {f"{family.__name__}_{suffix}": partial(family, f"{family.__name__}_{suffix}", ctrl)
              for family in (eco_established_allow, eco_pending_kinds, eco_hit_order, eco_install_race,
-                            eco_random)
+                            eco_random, eco_two_commits)
              for suffix, ctrl in (("on", 1), ("off", 0))}
 
 
@@ -772,15 +835,15 @@ def settle(case, revisions=(BASE_REVISION,)):
     for index, phase in enumerate(case.phases):
         partial = Case(case.name, case.ctrl, case.phases[:index + 1])
         expected = sum(len(item.descriptors) for item in partial.phases)
-        last = phase.descriptors[-1].earliest + max((start + length for start, length in phase.stalls),
-                                                    default=0)
+        last = max((item.earliest for item in phase.descriptors), default=0) + max(
+            (start + length for start, length in phase.stalls), default=0)
         phase.cycles = last + 20000
         quiet_from = 0
         for revision in revisions:
             trace, model = run_case(partial, revision)
             if trace.status is None or model.stats["accepted"] != expected:
                 raise ModelError(f"{case.name}: phase {index} does not finish in {phase.cycles} cycles")
-            quiet_from = max(quiet_from, trace.phases[-1].verdicts[-1][0] + 1)
+            quiet_from = max([quiet_from] + [cycle + 1 for cycle, _, _ in trace.phases[-1].verdicts])
         phase.cycles = quiet_from + DRAIN_MARGIN
 
     results = {}
@@ -840,6 +903,7 @@ FAST_PATH_FLOOR = {
     "eco_hit_order": 40,
     "eco_install_race": 5,
     "eco_random": 10,
+    "eco_two_commits": 60,
 }
 
 
@@ -929,6 +993,10 @@ def main():
     parser.add_argument("names", nargs="*", default=list(CASES) + list(ECO_CASES))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
+
+    problems = check_far_stale()
+    if problems:
+        sys.exit(f"model: {', '.join(problems)}")
 
     for name in args.names:
         if name in ECO_CASES:
