@@ -1,0 +1,221 @@
+source [file join [file dirname [info script]] ../common/setup.tcl]
+source $common_flow/clock.tcl
+source $design_flow/floorplan_settings.tcl
+source $design_flow/cts_settings.tcl
+source $design_flow/route_settings.tcl
+source $::env(PNR_HOOKS)
+
+read_db $::env(ECO_BASE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# BASE LAYOUT
+# Every cell of the routed base, with its master, place and status, to hold it and to count the changes.
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+remove_fillers
+set base [placed_cells]
+
+# NETLIST
+# The resynthesized netlist, with the base's scan flops and chains, replaces the logic of every register,
+# block pin and port whose function changed. Cells that still serve stay where they are.
+global_route -start_incremental
+set changed_nets [pnr_take_netlist $::env(ECO_NETLIST)]
+puts "eco: $changed_nets nets changed"
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base [$inst getName]]} {
+    lappend added $inst
+  }
+}
+
+# NEW FLOPS ON CLOCK LEAVES
+# A new flop is clocked from the nearest leaf of the existing tree that carries its own clock through the
+# same clock gates, so the tree itself is left as built.
+proc clock_source {net} {
+  set gates {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gates]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "eco: no clock port above net [$net getName]"
+}
+
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[regexp {^SDFH} [[[$term getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$driver eq "" || !$sinks || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net [clock_source $net] {*}[$driver getLocation]]
+  }
+  return $leaves
+}
+
+set leaves [clock_leaves]
+foreach inst $added {
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || ![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  set source [clock_source [$clock_term getNet]]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_source leaf_x leaf_y
+    if {$leaf_source ne $source} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no leaf of clock $source for [$inst getName]"
+  }
+  $clock_term disconnect
+  $clock_term connect $nearest
+  puts "eco: [$inst getName] clocked from [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+}
+
+# PLACEMENT
+# Cells of the base are locked while the new ones are legalized, and get their own status back after.
+proc hold_base {base lock} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base $name]} continue
+    $inst setPlacementStatus [expr {$lock ? "LOCKED" : [lindex [dict get $base $name] 3]}]
+  }
+}
+
+hold_base $base 1
+detailed_placement
+hold_base $base 0
+check_placement -verbose
+
+# ROUTING
+global_route -end_incremental
+set route_options [list -output_drc $reports/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter $drt_end_iteration -verbose 1]
+detailed_route {*}$route_options
+
+# REPAIR
+# The new logic is timed on extracted parasitics. A new net that crosses the die gets buffers for its slew
+# and load, and hold is mended with the base's guard. The repairs act only where a limit or a slack is
+# missed, so the base's nets stay as they are, and their buffers are placed with the base held.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/eco_route.spef
+read_spef $results/eco_route.spef
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FUNC)
+report_corner_timing eco_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_route.rules.rpt
+add_hold_guard $drt_hold_guard $results/eco.sdc
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $drt_hold_margin
+hold_base $base 1
+detailed_placement
+hold_base $base 0
+global_route -end_incremental
+detailed_route {*}$route_options
+
+set violations 0
+if {[file exists $reports/eco.drc.rpt]} {
+  set file [open $reports/eco.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "check: $violations routing violations"
+if {$violations > 0} {
+  write_db $results/eco.violations.odb
+  error "the ECO's routing left $violations violations, listed in $reports/eco.drc.rpt"
+}
+
+# CHANGES
+# Cells added, removed, moved and resized against the base, fill left out.
+set final [placed_cells]
+set counts {added 0 removed 0 moved 0 resized 0}
+set file [open $reports/eco.changes.rpt w]
+dict for {name record} $final {
+  if {![dict exists $base $name]} {
+    dict incr counts added
+    puts $file "added   $name [lindex $record 0]"
+    continue
+  }
+  lassign [dict get $base $name] master x y
+  if {$master ne [lindex $record 0]} {
+    dict incr counts resized
+    puts $file "resized $name $master -> [lindex $record 0]"
+  }
+  if {$x != [lindex $record 1] || $y != [lindex $record 2]} {
+    dict incr counts moved
+    puts $file "moved   $name"
+  }
+}
+dict for {name record} $base {
+  if {![dict exists $final $name]} {
+    dict incr counts removed
+    puts $file "removed $name [lindex $record 0]"
+  }
+}
+close $file
+puts "eco: [dict get $counts added] cells added, [dict get $counts removed] removed,\
+  [dict get $counts moved] moved, [dict get $counts resized] resized"
+
+# FILL AND OUTPUTS
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply {VDD VSS}
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $fill_cells $results/6_final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+read_sdc_strict $::env(SDC_FUNC)
+
+report_design_area_summary 6_final
+report_clock_tree 6_final
+report_stage_timing 6_final
+report_corner_timing 6_final
