@@ -41,7 +41,7 @@ proc place_south_pins {ports layer x_start x_end} {
 
 # PORT BUFFERS
 # buffer_ports leaves out inputs under case analysis (the scan enable) and clocks. Every other port that
-# does not meet exactly one buffer gets a buffer of its own.
+# does not meet exactly one buffer, or one hold buffer that a repair made of it, gets a buffer of its own.
 proc buffer_unbuffered_ports {buffer_cell skip} {
   set block [ord::get_db_block]
   set buffered 0
@@ -51,7 +51,7 @@ proc buffer_unbuffered_ports {buffer_cell skip} {
     set terms [$net getITerms]
     if {[llength $terms] == 1} {
       set master [[[lindex $terms 0] getInst] getMaster]
-      if {[regexp {^BUF} [$master getName]]} continue
+      if {[regexp {^(BUF|HB)} [$master getName]]} continue
     }
     insert_buffer -net [$net getName] -buffer_cell $buffer_cell
     incr buffered

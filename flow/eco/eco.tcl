@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] ../common/setup.tcl]
 source $common_flow/clock.tcl
+source $common_flow/pins.tcl
 source $design_flow/floorplan_settings.tcl
+source $design_flow/place_settings.tcl
 source $design_flow/cts_settings.tcl
 source $design_flow/route_settings.tcl
 source $::env(PNR_HOOKS)
@@ -30,6 +32,9 @@ set base [placed_cells]
 global_route -start_incremental
 set changed_nets [pnr_take_netlist $::env(ECO_NETLIST)]
 puts "eco: $changed_nets nets changed"
+
+# A port that the base left unread loses its idle buffer in the update, so every port is buffered again.
+buffer_unbuffered_ports $port_buffer $port_buffer_skip
 
 set added {}
 foreach inst [$block getInsts] {
