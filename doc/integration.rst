@@ -3,47 +3,85 @@ Inula-SGC integration notes
 
 The chip carries two instances of ``sgc_top``, one for each 400 Gb/s port.
 Each is a hard block of 570.024 x 228.69 um, routed on M1 to M7 with its
-supply grid on M8 and M9. These notes give what chip integration needs
-beyond the Inula-SGC interface specification.
+supply grid on M8 and M9. It holds four copies of the hardened slice
+``sgc_slice`` (122.148 x 183.33 um, routed on M1 to M5). These notes give
+what chip integration needs beyond the Inula-SGC interface specification.
+
+Two revisions are delivered. Revision 1.0 is the block as frozen.
+Revision 1.1 adds the pending fast path (see Revision 1.1 below) as a
+functional ECO on the routed layouts of revision 1.0, with the same
+outline, pins, pin order, macros and clock tree.
 
 Views
 -----
 
-``make handoff`` builds the block from a clean checkout and collects its
-views in ``build/handoff``:
+``make handoff`` builds both revisions from a clean checkout and collects
+their views in ``build/handoff/1.0`` and ``build/handoff/1.1``, one folder
+for the top and one for the slice in each:
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``sgc_top.gds``
-     - the layout, with the four slices and the SRAM abstracts merged in
-   * - ``sgc_top.lef``
-     - abstract: signal pins on M4 and M5, supply pins on M9, obstructions on M1 to M9
-   * - ``sgc_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, each written in a session with only its own corner
-   * - ``sgc_top.v``
+   * - ``NAME.gds``
+     - the layout; the top's holds the slice as one structure placed four
+       times, and every structure is defined once
+   * - ``NAME.lef``
+     - abstract: the top's signal pins on M4 and M5 and supply pins on M9,
+       the slice's signal pins on the south edge
+   * - ``NAME_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, each written in a session with only its own corner,
+       from constraints that give the clock ports no driving cell
+   * - ``NAME.v``
      - final netlist with scan stitched
-   * - ``sgc_top.spef``
-     - parasitics of the top level (the slices' own are in their build)
-   * - ``sgc_top.func.sdc``, ``sgc_top.shift.sdc``
+   * - ``NAME_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of that level; ASAP7 has one set of extraction rules, so
+       the three files hold the same extraction
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - constraints of both modes
 
-The timing models are written from the functional SDC, which gives every
-input, the clock included, a ``BUFx2_ASAP7_75t_R`` driver. The model then
-counts that driver (about 25 ps) into each arc, which makes hold at the
-block's boundary look better than it is. Chip-level hold across the
-boundary should be checked flat, with the block's netlist and parasitics,
-until the views are written from an SDC without the clock's driver.
+The top's netlist instantiates ``sgc_slice``. For flat timing, link it
+with the slice's netlist of the same revision and read the slice's
+parasitics once for each of ``u_slice0`` to ``u_slice3``.
+
+Timing across the boundary
+--------------------------
+
+The timing models leave the clock port's driver out, so they no longer
+carry its 25 ps into every arc. One difference from flat timing remains.
+Inside a model, the setup and hold checks at the inputs are constraints,
+and a derate on the reader's side does not reach the clock tree behind
+them. With the specification's 5% derate, hold into a slice at FF read
+through the slice's views is about 8 ps better than flat timing of the
+same layout (``make top-boundary-hold``). The top's post-route hold repair
+keeps a 10 ps guard for that reason. The same effect applies one level up:
+hold into ``sgc_top`` read through its models will be somewhat optimistic
+at the chip level, so boundary hold should be confirmed flat, with the
+netlists and parasitics above.
+
+Crosstalk
+---------
+
+Crosstalk is not analysed. No sign-off figure of either revision includes
+coupling delay or noise, and the repairs in the flow leave out their noise
+cures. What the routing does that bears on it:
+
+* The clock trunk runs on M6 and M7 at twice the width and spacing, and
+  clock nets route on M3 and above.
+* Signal layers are derated by 10 to 30% in global routing, which spreads
+  the wires, but no net is shielded.
+* Long nets are buffered for slew and load; the longest new net of
+  revision 1.1, the fast path enable, is buffered to each slice.
+* The hold guards (5 ps in the slice, 10 ps at the top) and the setup
+  slack of the final runs are margins for other causes, not a crosstalk
+  allowance.
 
 Clocks and resets
 -----------------
 
-* ``clk`` enters at the south-west corner of the block. Its insertion
-  delay inside the block is at most 504 ps at SS and 339 ps at FF, with
-  64 ps of skew over all sinks. The chip's tree must balance to that
-  latency, which the Liberty views carry.
+* ``clk`` enters at the south-west corner of the block. The chip's tree
+  must balance to the insertion delay that the Liberty views carry.
 * ``pclk`` and ``presetn`` enter on the west edge. ``pclk`` may have any
   phase relation to ``clk``.
 * ``rst_n`` and ``presetn`` are asynchronous and are synchronized inside.
@@ -80,12 +118,33 @@ Scan
 
 The block has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, shifted
 at 100 MHz with ``scan_en`` high. Chains 0 to 15 run through the slices
-(chain ``4s+c`` is chain ``c`` of slice ``s``, 1,948 flops each), chains 16
-to 18 through the top's ``clk`` registers (1,318, 1,319 and 1,319 flops)
-and chain 19 through its ``pclk`` registers (196 flops). The scan flops
-have only an inverted output, so a chain returns its pattern inverted when
-it holds an odd number of inversions (``make check-scan-top`` reports
-which). ``scan_en`` must be low in functional operation.
+(chain ``4s+c`` is chain ``c`` of slice ``s``), chains 16 to 18 through the
+top's ``clk`` registers and chain 19 through its ``pclk`` registers. The
+scan flops have only an inverted output, so a chain returns its pattern
+inverted when it holds an odd number of inversions (``make check-scan-top``
+reports which). ``scan_en`` must be low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops, revision 1.0
+     - flops, revision 1.1
+   * - slice chain 0 (chains 0, 4, 8, 12)
+     - 1,947
+     - 1,948 (the enable's register first)
+   * - slice chains 1 to 3
+     - 1,948
+     - 1,948
+   * - 16
+     - 1,318
+     - 1,320 (the enable's synchronizer first)
+   * - 17, 18
+     - 1,319
+     - 1,319
+   * - 19
+     - 196
+     - 197 (the ``CTRL`` bit first)
 
 Power
 -----
@@ -93,9 +152,9 @@ Power
 The block's supplies are reached on its M9 straps. At the bench's
 sustained workload at TT the block draws about 191 mW, almost all of it the
 SRAMs' stated power (4 mW for each 256x128 and 2.5 mW for each 256x64
-macro). Its static drop is 1.12% at the top and 0.65% inside a slice, 1.77%
-together, against a budget of 3% per rail for the block. These figures rest
-on the SRAMs' typical-only views and stated power, so they are estimates.
+macro). Its static drop is about 1.1% at the top and 0.65% inside a slice,
+against a budget of 3% per rail for the block. These figures rest on the
+SRAMs' typical-only views and stated power, so they are estimates.
 
 Software
 --------
@@ -106,3 +165,35 @@ write ``COMMIT``. After any core reset, ``CORE_RESET_SEEN`` is set, node
 writes and commits fail until software clears it, and the whole rule set
 must be loaded again. Until the first commit after a core reset every
 descriptor gets the default verdict (deny).
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``PENDING_FAST_PATH``, bit 0 of ``CTRL``. With it set, an
+established flow that the previous rules allowed keeps its hit latency
+while its walk under newly committed rules is outstanding, instead of
+waiting for the walk. With it clear, revision 1.1 behaves at the ports
+exactly as revision 1.0. ``CTRL`` is a local register, reset to 0 by the
+APB reset and kept through a core reset.
+
+Enabling it:
+
+#. Load and commit the rules as above.
+#. Write 1 to ``CTRL``. Every descriptor accepted after the write
+   completes takes the fast path where it applies, and so may one accepted
+   up to two core cycles before it.
+
+A commit that must take effect at once, such as one that withdraws an
+allow, is made with the bit clear:
+
+#. Write 0 to ``CTRL``.
+#. Load the rules and write ``COMMIT``.
+#. Keep the bit clear until the next commit has been performed, then
+   write 1 again.
+
+To tell the revisions apart, write 1 to ``CTRL`` while no traffic depends
+on it, read it back (revision 1.0 returns 0) and write 0 again.
+
+The enable is synchronized to ``clk`` at the top and registered again at
+each slice's input. The new crossing is constrained like the other
+``pclk`` to ``clk`` levels, in revision 1.1's ``sgc_top.func.sdc``.

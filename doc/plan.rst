@@ -187,7 +187,8 @@ then returns its credits
 on ``lk_credit`` and ``wb_credit``, 2 in each cycle, until it has returned
 ``LK_CREDITS`` and ``WB_CREDITS``.
 
-``cfg_spare`` is reserved for a later feature and is not read.
+``cfg_spare`` is reserved for a later feature and is not read in revision
+1.0 (see Revision 1.1).
 
 Walker
 ~~~~~~
@@ -418,6 +419,46 @@ Budgets
    * - Vt mix
      - SLVT at most 25% of cells, LVT unrestricted
 
+Hold margins
+~~~~~~~~~~~~
+
+After detailed routing each level repairs every hold end that lies within
+a guard of missing at FF, on its own extracted parasitics. The guard is set
+by what the level's own run cannot see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - sign-off's extraction against the flow's, worst end
+     - 0.6 ps
+     - 2 ps
+   * - flat timing against the level alone
+     - 1 ps inside a slice
+     - 8 ps into a slice
+   * - room for the ECO's rerouting of neighbours
+     - 3 ps
+     - 0 ps
+   * - guard
+     - 5 ps
+     - 10 ps
+
+Into a slice the top reads hold through the slice's timing view. The
+view's setup and hold checks at the slice's inputs are constraints, not
+delays, so the top's 5% late derate never reaches the slice's own clock
+tree, which flat timing derates. With about 160 ps of insertion inside a
+slice at FF this reads boundary hold 8 ps better than flat timing does
+(``make top-boundary-hold``, which gives both figures and their
+difference). The top's guard therefore covers the boundary, and the ECO's
+own hold repair at the top works with the same guard. Inside a slice flat
+timing and the slice's own run agree to within about 1 ps, because the top
+drives each slice's clock pin with the slew that the slice's view assumes.
+
+The guards cost about 600 hold buffers in each slice (34 um2, utilization
+54.1% to 54.3%) and about 500 at the top, and no setup slack at the slice.
+
 Protocol models
 ---------------
 
@@ -491,3 +532,60 @@ The runs support these outlines, which are frozen with the RTL:
      - 130,359
      - 2.49:1
      - with the slices as macros
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the pending fast path of the interface specification as
+a functional ECO on the routed databases of revision 1.0. The RTL change is
+``eco/rtl.patch`` and the top's constraints gain the new crossing in
+``eco/constraints.patch``. Make applies both to copies under
+``build/eco/src``, so the frozen sources still rebuild revision 1.0.
+
+Logic. At the top, ``CTRL`` bit 0 is the register ``u_apb.ctrl_fast_path``
+in the ``pclk`` domain. The two-flop synchronizer ``u_fast_path_sync`` on
+``clk`` is cleared by the synchronized core reset and drives ``cfg_spare``
+of all four slices. In each slice ``fast_path_enable`` registers
+``cfg_spare`` at the input, so the top's wire across the band ends on a
+flop, not in stage C. In stage C a pending way takes the fast path when
+``fast_path_enable`` is set, its stored verdict allows, its stored state is
+established and its generation equals the descriptor's stamp. The
+condition is formed per way beside the key compare and joins the match
+one gate before ``verdict_valid``, the request enable and
+``lookup_return``, so the set loop through stage W is unchanged. A stale
+hit at a generation distance other than 1 stores the default verdict.
+
+Crossing. The enable is a level that software writes. Like the other
+``pclk`` to ``clk`` levels it gets ``set_max_delay`` of one core period with
+no hold check, on the first stage of its synchronizer.
+
+Cells. Synthesis of the patched RTL adds about 45 cells to a slice and 55
+to the top, most of the top's from an unrelated walker path that synthesis
+restructures. The ECO stage keeps every cell whose function still serves,
+so only the changed cones come into the layout.
+
+ECO stage. ``flow/eco/eco.tcl`` works on each level's routed
+``6_final.odb``:
+
+* The scan chains of the base are read from the database, and the
+  resynthesized netlist is given the same scan flops and chain order. New
+  flops enter at the head of a chain of their own clock: the slice's at
+  chain 0, the top's ``clk`` flops at chain 16 and the ``pclk`` flop at
+  chain 19, with the first stage of the synchronizer just ahead of its
+  second.
+* The router takes the database onto that netlist. Registers, block pins
+  and ports that keep their function keep their cells and wires.
+* Each new flop is clocked from the nearest existing leaf net of its own
+  clock that passes the same clock gates (none for these flops), so no
+  clock buffer is added or moved.
+* Every cell of the base is locked while the new cells are legalized, and
+  the changed nets are routed incrementally.
+* One round of repair on extracted parasitics buffers the new nets for
+  slew and load (the enable crosses the band to four slices), mends hold
+  with the level's guard, and routes again, with the base held.
+* Fill, the database, netlist, parasitics and GDS are written as for the
+  base. The ECO slice's timing views, one corner to a session, are what the
+  top's ECO reads.
+
+The limits are 200 cells added or moved per slice and 50 at the top. The
+figures of each run are in its run record.
