@@ -337,6 +337,10 @@ module sgc_tb;
     int commit_releases = 0;
     int apb_lock = 0;
     bit apb_reset_grace = 0;         // the access right after an APB reset may wait for the synchronizer
+    bit stream_stop = 0;
+    sgc_txn stream_sent [$];
+    bit held_done = 0;
+    bit held_error = 0;
 
     // RUN CONTROL
     task automatic end_run();
@@ -476,6 +480,48 @@ module sgc_tb;
       end
       void'(send(key, event_code, 0, "traffic"));
       traffic_sent++;
+    endfunction
+
+    // Data packets over the given flows, one in every cycle, until stream_stop is set. A flow is
+    // skipped while its last packet may still take a walk, because pending hits would queue walks
+    // until desc_ready falls and frees the slice's slots.
+    task automatic hit_stream(bit [127:0] keys [$]);
+      sgc_txn last [$];
+      int next = 0;
+      stream_stop = 0;
+      stream_sent.delete();
+      foreach (keys[i]) last.push_back(null);
+      while (!stream_stop) begin
+        @(posedge clk);
+        if (desc_queue.size() >= 2) continue;
+        for (int tries = 0; tries < keys.size(); tries++) begin
+          sgc_txn previous = last[next];
+          int flow = next;
+          next = (next + 1) % keys.size();
+          if (previous == null || previous.seen || (previous.processed && previous.outcome == HIT_FRESH)) begin
+            last[flow] = send(keys[flow], EVENT_DATA, 0, "busy slice");
+            stream_sent.push_back(last[flow]);
+            break;
+          end
+        end
+      end
+    endtask
+
+    // A walk verdict of a descriptor accepted after the last commit, from that commit's rules.
+    function automatic void expect_current_rules(sgc_txn txn);
+      walk_t current = model.walk(model.gen, txn.key, txn.meta, 1'b1);
+      walk_t previous = model.walk(model.gen - 4'd1, txn.key, txn.meta, 1'b1);
+      if (!txn.seen) return;
+      if (!txn.gen_known || txn.gen != model.gen)
+        sb.fail($sformatf("%s was not stamped with generation %0d", txn.describe(), model.gen));
+      else if (txn.outcome == HIT_FRESH)
+        sb.fail($sformatf("%s was answered from the cache, not by a walk", txn.describe()));
+      else if (txn.seen_result == previous.result)
+        sb.fail($sformatf("%s: verdict %h from the rules of generation %0d, expected %h from generation %0d",
+                          txn.describe(), txn.seen_result, model.gen - 4'd1, current.result, model.gen));
+      else if (txn.seen_result != current.result)
+        sb.fail($sformatf("%s: verdict %h, expected %h from generation %0d", txn.describe(), txn.seen_result,
+                          current.result, model.gen));
     endfunction
 
     function automatic bit check_distance(sgc_txn first, sgc_txn second, int distance);
@@ -1107,6 +1153,12 @@ module sgc_tb;
       sgc_txn returns [$];
       sgc_txn stale_hits [$];
       sgc_txn fresh_hits [$];
+      bit [127:0] busy [$];
+      sgc_txn later [$];
+      sgc_window held;
+      bit [3:0] first_gen;
+      int hold_start;
+      int hold_end;
       sgc_tree first_rules = tree_chain12(1);
       sgc_tree second_rules = tree_standard(2);
       bit error;
@@ -1161,6 +1213,56 @@ module sgc_tb;
           foreach (returns[i]) expect_outcome(returns[i], MISS_ALLOC);
         end
       end
+
+      // commit held by the scrub pass of the commit before
+      // Hits fill the slot of one slice in every cycle, so its pass steps only when starved and
+      // cannot end while the stream runs.
+      make_residents(busy, 12, 1);
+      establish(busy);
+      load_rules(tree_standard(4));
+      fork
+        hit_stream(busy);
+      join_none
+      repeat (50) @(posedge clk);
+      commit(error);
+      first_gen = model.gen;
+      load_rules(tree_standard(5));
+      read_core_status(value, error);
+      if (!error && !value[CORE_SCRUBBING]) sb.fail("stimulus: the scrub pass ended before the second COMMIT");
+      held_done = 0;
+      fork
+        begin
+          commit(held_error);
+          held_done = 1;
+        end
+      join_none
+      @(posedge clk);
+      held = last_window;
+      hold_start = stream_sent.size();
+      for (int i = 0; i < 3000 && !held_done; i++) @(posedge clk);
+      hold_end = stream_sent.size();
+      if (held_done)
+        sb.fail($sformatf("COMMIT completed %0d cycles after it was issued, during the scrub pass of the commit before",
+                          held.finish - held.start));
+      else if (hold_end - hold_start < 2850)
+        sb.fail($sformatf("stimulus: %0d hits in 3000 cycles, too few to starve the scrub pass", hold_end - hold_start));
+      stream_stop = 1;
+      while (!held_done) @(posedge clk);
+      if (!held.performed) sb.fail("COMMIT held by the scrub pass was not performed");
+      if (sb.verbose)
+        $display("BENCH INFO COMMIT held for %0d cycles, %0d hits in the first 3000", held.finish - held.start,
+                 hold_end - hold_start);
+      read_core_status(value, error);
+      if (!error && value[3:0] != first_gen + 4'd1)
+        sb.fail($sformatf("generation %0d after the held COMMIT, expected %0d", value[3:0], first_gen + 4'd1));
+      later.delete();
+      for (int i = 0; i < 8; i++) later.push_back(send(lone_flow(i % SLICES), EVENT_OPEN, 0, "after held commit"));
+      foreach (busy[i]) later.push_back(send(busy[i], EVENT_DATA, 0, "busy flow after held commit"));
+      wait_quiet();
+      for (int i = hold_start; i < hold_end; i++) expect_outcome(stream_sent[i], HIT_FRESH);
+      foreach (later[i]) expect_current_rules(later[i]);
+      wait_scrub_done();
+      read_core_status(value, error);
 
       // unknown commands and addresses
       node_cmd(32'h3, error);
@@ -1237,11 +1339,29 @@ module sgc_tb;
       node_write(marker_node(1), 64'hBAD1_BAD1_BAD1_BAD1, error);
       if (apb_waits > 8) sb.fail($sformatf("NODE_CMD to a busy bank waited %0d cycles", apb_waits));
       if (!error) sb.fail("NODE_CMD write to a bank that was not drained completed without apb_pslverr");
+
+      // node read refused with NODE_DATA and NODE_ADDR left as written
+      reg_write(ADDR_NODE_DATA_LO, 32'h0BAD_F00D, error);
+      node_cmd(NODE_CMD_READ, error);
+      if (apb_waits > 8) sb.fail($sformatf("NODE_CMD read of a busy bank waited %0d cycles", apb_waits));
+      if (!error) sb.fail("NODE_CMD read of a bank that was not drained completed without apb_pslverr");
+      reg_read(ADDR_NODE_DATA_LO, value, error);
+      reg_read(ADDR_NODE_DATA_HI, value, error);
+      reg_read(ADDR_NODE_ADDR, value, error);
       read_core_status(value, error);
       if (value[CORE_DRAINED + idle_bank]) sb.fail("old bank reported drained while vrd_ready stayed low");
       ready_mode = READY_HIGH;
       wait_quiet();
       wait_idle_drained();
+
+      // the same read once the bank has drained
+      node_cmd(NODE_CMD_READ, error);
+      if (error) sb.fail("NODE_CMD read of the drained idle bank refused");
+      else begin
+        if (!shadow_known) sb.fail("stimulus: the marker node of the idle bank was never written");
+        reg_read(ADDR_NODE_DATA_LO, value, error);
+        reg_read(ADDR_NODE_DATA_HI, value, error);
+      end
       node_check(marker_node(1), error);
       node_write(marker_node(1), 64'h600D_600D_600D_600D, error);
       if (error) sb.fail("NODE_CMD write to the drained idle bank refused");
@@ -1582,6 +1702,7 @@ module sgc_tb;
 
     task automatic test_wbuf();
       bit [127:0] residents [$];
+      bit [127:0] partners [$];
       bit [127:0] five [$];
       sgc_txn seconds [$];
       sgc_txn thirds [$];
@@ -1611,6 +1732,22 @@ module sgc_tb;
         foreach (thirds[i]) void'(send(thirds[i].key, EVENT_DATA, 0, "after install"));
         wait_quiet();
       end
+
+      // data and close events alternate on closed flows in both ways, which changes no state
+      // Every set is even, so a write would wait behind the reads of its own bank and use up the
+      // slice's write credits.
+      foreach (residents[i]) partners.push_back(flow_in_set_of(residents[i]));
+      establish(partners);
+      foreach (partners[i]) residents.push_back(partners[i]);
+      foreach (residents[i]) void'(send(residents[i], EVENT_CLOSE, 0, "close"));
+      wait_quiet();
+      expect_ready_high = 1;
+      for (int k = 0; k < 8 * residents.size(); k++)
+        void'(send(residents[k % residents.size()], (k / residents.size()) % 2 ? EVENT_CLOSE : EVENT_DATA, 0,
+                   "closed flow"));
+      wait_sent();
+      expect_ready_high = 0;
+      wait_quiet();
       finish_test();
     endtask
 
