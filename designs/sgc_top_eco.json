@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=collisions",
+      "+test=collisions,wbuf",
       "+test=rules",
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=trees",
-      "+test=slots",
-      "+test=wbuf",
-      "+test=queue",
+      "+test=slots,queue",
       "+test=pending",
-      "+test=random"
+      "+test=random",
+      "+test=fast_path",
+      "+test=fast_path_resets"
     ],
     "timescale": "1ns/1ps"
   },
