@@ -160,3 +160,100 @@ Second review
        port before the planned functional change, so the state rule is
        exercised but not observed (a listed weakness, and the reason for one
        surviving mutant)
+
+Review of revision 1.1
+----------------------
+
+Before the patch was written, the specification of revision 1.1 was
+reviewed by a reviewer who had no part in it and had only the
+requirements, the interface specification and the implementation plan.
+Each finding was fixed in the specification before the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An established allowed flow idle through two commits, then hit
+       while the scrub pass had not reached it: the stale hit kept the
+       allow of rules two commits old, and later hits took it on the fast
+       path although both newer rule sets denied the flow.
+     - serious
+     - A stale hit keeps its verdict only at a generation distance of 1,
+       and stores the default verdict otherwise. The fast path also needs
+       the way's generation to equal the descriptor's stamp.
+     - trace cases ``eco_two_commits_on`` and ``_off``; revision 1.1
+       bench ``fast_path`` (a stale hit two generations back ahead of the
+       scrub pass, a walk outstanding across a commit)
+   * - E2
+     - A revoking commit while an older walk of the flow was outstanding
+       left the flow allowed for the rest of that walk and one more walk,
+       not one walk as written.
+     - moderate
+     - The bound is restated: the rest of the older walk plus one whole
+       walk.
+     - revision 1.1 bench ``fast_path`` (two revoking commits)
+   * - E3
+     - Software told to keep the bit clear "as long as needed" after a
+       revoking commit could not tell when that was.
+     - moderate
+     - With E1, the bit stays clear until the next commit has been
+       performed, which software can observe.
+     - integration notes, section Revision 1.1
+   * - E4
+     - After a walk of generation 6 installed behind a commit to 7, a hit
+       stamped 7 was called fresh, but it is stale.
+     - moderate
+     - After an install a hit is judged by its stamp as in section Flow
+       cache behaviour.
+     - revision 1.1 bench ``fast_path`` (install after a commit)
+   * - E5
+     - A stale hit with a confirm event on a new way: the exception "except
+       on a pending way" could read the pending bit before or after the
+       update, and revision 1.1 makes the difference visible.
+     - moderate
+     - The exception reads the pending bit as stored before the
+       operation, which the RTL and the model already did.
+     - trace case ``eco_pending_kinds_on``; revision 1.1 bench
+       ``fast_path`` (every state transition seen through the fast path)
+   * - E6
+     - Hits that change state to distinct sets of one bank use a write
+       credit each, so ``desc_ready`` falls after about eight of them,
+       against the text that only hits were offered.
+     - moderate
+     - The claim holds for hits that leave the entry unchanged; the rate
+       for hits that write is given.
+     - trace case ``eco_hit_order_on`` (stalls); bench ``wbuf``
+   * - E7
+     - The plan still called ``cfg_spare`` unread and gave no cell budget,
+       placement, clock leaves, scan chains or crossing constraint for the
+       change.
+     - moderate
+     - The plan has a section on revision 1.1.
+     - run record ``2026-12-21-eco-rev11``
+   * - E8
+     - Read directly, ``cfg_spare`` brought a wire from the west end of the
+       top into stage C of the far slice.
+     - minor
+     - Each slice registers ``cfg_spare`` at its input, and the window is
+       narrowed by that register.
+     - revision 1.1 bench ``fast_path`` (the bit changed in mid-traffic)
+   * - E9
+     - The revision probe (write 1, read back) left the fast path on under
+       traffic.
+     - minor
+     - The probe writes 0 again.
+     - integration notes; revision 1.1 bench ``fast_path`` (the probe)
+   * - E10
+     - After a core reset the text said one commit was needed before the
+       fast path could apply; two are, since the first walks install the
+       deny default.
+     - minor
+     - The text says two commits.
+     - revision 1.1 bench ``fast_path_resets`` (core reset with the bit
+       set, then two commits)
