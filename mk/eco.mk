@@ -188,3 +188,14 @@ eco-pictures: $(ECO_SLICE_DIR)/6_final.png $(ECO_TOP_DIR)/6_final.png
 trace-eco: $(ECO_SRC)/applied
 	python3 tests/trace/run_trace.py --revision eco --rtl $(ECO_SRC)/rtl --jobs $(THREADS) --build $(ECO_DIR)/trace \
 	  --sim-cmd '$(call SIM_RUN,{filelist},sgc_trace_tb)'
+
+# Pictures of the cells that each level's ECO added or resized, marked on the die
+$(ECO_SLICE_DIR)/eco_changes.png: LEVEL_LEFS = $(MACRO_LEFS)
+$(ECO_TOP_DIR)/eco_changes.png: LEVEL_LEFS = $(abspath $(ECO_TOP_MACRO_LEFS))
+$(ECO_DIR)/%/eco_changes.png: $(ECO_DIR)/%/6_final.def $(ECO_DIR)/%/6_final.odb flow/eco/picture_changes.py
+	klayout -zz -r flow/eco/picture_changes.py -rd design_def=$< -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(LEVEL_LEFS)" -rd changes=$(ECO_DIR)/$*/reports/eco.changes.rpt \
+	  -rd out_png=$@ -rd width=900 > $(ECO_DIR)/$*/logs/picture_changes.log 2>&1 || { tail -n 5 $(ECO_DIR)/$*/logs/picture_changes.log; exit 1; }
+	tail -n 1 $(ECO_DIR)/$*/logs/picture_changes.log
+
+eco-pictures: $(ECO_SLICE_DIR)/eco_changes.png $(ECO_TOP_DIR)/eco_changes.png
