@@ -44,11 +44,13 @@ foreach inst [$block getInsts] {
 }
 
 # NEW FLOPS ON CLOCK LEAVES
-# A new flop is clocked from the nearest leaf of the existing tree that carries its own clock through the
-# same clock gates, so the tree itself is left as built.
+# A new flop is clocked from an existing leaf net of its own clock, one that passes the same clock gates, so
+# the tree itself is left as built. Of the leaves within reach, the one whose registers' clock arrival lies
+# nearest the mean of that clock's registers is taken: the nearest leaf at the top was a net high in the tree
+# or a delay cell of useful skew, and its early arrival broke sign-off's port skew.
 proc clock_source {net} {
   set gates {}
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [list [$bterm getName] $gates]
     }
@@ -72,47 +74,70 @@ proc clock_source {net} {
   error "eco: no clock port above net [$net getName]"
 }
 
+proc clock_arrival {term} {
+  set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Leaf nets: a buffer drives them and register clock pins hang on them. Each carries its clock source, the
+# driver's place and the clock arrival at one of its registers.
 proc clock_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
-    set sinks 0
+    set sink ""
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         set driver [$term getInst]
-      } elseif {[regexp {^SDFH} [[[$term getInst] getMaster] getName]]} {
-        incr sinks
+      } elseif {$sink eq "" && [regexp {^SDFH} [[[$term getInst] getMaster] getName]]} {
+        set sink $term
       }
     }
-    if {$driver eq "" || !$sinks || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
-    lappend leaves [list $net [clock_source $net] {*}[$driver getLocation]]
+    if {$driver eq "" || $sink eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net [clock_source $net] {*}[$driver getLocation] [clock_arrival $sink]]
   }
   return $leaves
 }
 
+# The update left some nets half wired, which extraction refuses, so the arrivals are estimated.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FUNC)
 set leaves [clock_leaves]
+set reach [ord::microns_to_dbu 60]
 foreach inst $added {
   set clock_term [$inst findITerm CLK]
   if {$clock_term eq "NULL" || ![regexp {^SDFH} [[$inst getMaster] getName]]} continue
   set source [clock_source [$clock_term getNet]]
-  lassign [$inst getLocation] x y
-  set nearest ""
+  set arrivals {}
   foreach leaf $leaves {
-    lassign $leaf net leaf_source leaf_x leaf_y
-    if {$leaf_source ne $source} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
+    if {[lindex $leaf 1] eq $source} {
+      lappend arrivals [lindex $leaf 4]
     }
   }
-  if {$nearest eq ""} {
+  if {![llength $arrivals]} {
     error "eco: no leaf of clock $source for [$inst getName]"
   }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [$inst getLocation] x y
+  set chosen ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_source leaf_x leaf_y arrival
+    if {$leaf_source ne $source} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set score [expr {$distance <= $reach ? abs($arrival - $mean) : 1e9 + $distance}]
+    if {$chosen eq "" || $score < $best} {
+      set chosen $net
+      set best $score
+      set chosen_distance $distance
+      set chosen_arrival $arrival
+    }
+  }
   $clock_term disconnect
-  $clock_term connect $nearest
-  puts "eco: [$inst getName] clocked from [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+  $clock_term connect $chosen
+  puts [format "eco: %s clocked from %s, %.1f um away, arrival %.1f against a mean of %.1f" [$inst getName] \
+    [$chosen getName] [ord::dbu_to_microns $chosen_distance] $chosen_arrival $mean]
 }
 
 # PLACEMENT
