@@ -49,16 +49,17 @@ sgc_top,wire_length_um,567074
 sgc_top_eco,bench_hit_latency_max_cycles,8
 sgc_top_eco,bench_hit_lookups_per_kcycle,1000
 sgc_top_eco,bench_walk_interval_cycles,14
-sgc_top_eco,cell_area_um2,2716.41
+sgc_top_eco,cell_area_um2,2717.26
 sgc_top_eco,core_area_um2,126927
 sgc_top_eco,die_area_um2,130359
+sgc_top_eco,eco_cells_changed,35
 sgc_top_eco,excepted_endpoints,902
 sgc_top_eco,exceptions,20
-sgc_top_eco,hold_slack_ns,0.009473
+sgc_top_eco,hold_slack_ns,0.0105
 sgc_top_eco,max_delays_ns,1.25
 sgc_top_eco,period_ns,1.25
-sgc_top_eco,power_mw,190.825
-sgc_top_eco,setup_slack_ns,0.061388
-sgc_top_eco,synth_cells,9431
+sgc_top_eco,power_mw,190.831
+sgc_top_eco,setup_slack_ns,0.061512
+sgc_top_eco,synth_cells,9427
 sgc_top_eco,timed_endpoints,19944
-sgc_top_eco,wire_length_um,567932
+sgc_top_eco,wire_length_um,567926
