@@ -53,7 +53,7 @@ carry its 25 ps into every arc. One difference from flat timing remains.
 Inside a model, the setup and hold checks at the inputs are constraints,
 and a derate on the reader's side does not reach the clock tree behind
 them. With the specification's 5% derate, hold into a slice at FF read
-through the slice's views is about 8 ps better than flat timing of the
+through the slice's views is 7.8 to 9.4 ps better than flat timing of the
 same layout (``make top-boundary-hold``). The top's post-route hold repair
 keeps a 10 ps guard for that reason. The same effect applies one level up:
 hold into ``sgc_top`` read through its models will be somewhat optimistic

@@ -437,7 +437,7 @@ by what the level's own run cannot see:
      - 2 ps
    * - flat timing against the level alone
      - 1 ps inside a slice
-     - 8 ps into a slice
+     - 9.4 ps into a slice
    * - room for the ECO's rerouting of neighbours
      - 3 ps
      - 0 ps
@@ -445,19 +445,26 @@ by what the level's own run cannot see:
      - 5 ps
      - 10 ps
 
+The rows act on different ends: the views' optimism only on the paths
+into a slice, the extraction gap on every end. Flat timing of the final
+top reads hold into a slice at +13.3 ps at worst.
+
 Into a slice the top reads hold through the slice's timing view. The
 view's setup and hold checks at the slice's inputs are constraints, not
 delays, so the top's 5% late derate never reaches the slice's own clock
 tree, which flat timing derates. With about 160 ps of insertion inside a
-slice at FF this reads boundary hold 8 ps better than flat timing does
-(``make top-boundary-hold``, which gives both figures and their
-difference). The top's guard therefore covers the boundary, and the ECO's
+slice at FF this reads boundary hold 7.8 to 9.4 ps better than flat timing
+does (``make top-boundary-hold``, which gives both figures and their
+difference, in run ``2026-12-21-closure-release``). The top's guard therefore covers the boundary, and the ECO's
 own hold repair at the top works with the same guard. Inside a slice flat
 timing and the slice's own run agree to within about 1 ps, because the top
 drives each slice's clock pin with the slew that the slice's view assumes.
 
-The guards cost about 600 hold buffers in each slice (34 um2, utilization
-54.1% to 54.3%) and about 500 at the top, and no setup slack at the slice.
+The guards cost 592 hold buffers in each slice (34 um2, utilization 54.1%
+to 54.3%) and 456 at the top, and no setup slack at the slice. At the top
+the repair put a delay cell on ``rst_n``, whose bound to its synchronizer
+is now the worst setup path at SS (+61 ps against +143 ps on the core's
+register paths).
 
 Protocol models
 ---------------
@@ -575,9 +582,11 @@ ECO stage. ``flow/eco/eco.tcl`` works on each level's routed
   second.
 * The router takes the database onto that netlist. Registers, block pins
   and ports that keep their function keep their cells and wires.
-* Each new flop is clocked from the nearest existing leaf net of its own
-  clock that passes the same clock gates (none for these flops), so no
-  clock buffer is added or moved.
+* Each new flop is clocked from an existing leaf net of its own clock
+  that passes the same clock gates (none for these flops): of the leaves
+  within 60 um, the one whose registers' arrival lies nearest the mean of
+  that clock, so that the flop is no early port register. No clock buffer
+  is added or moved.
 * Every cell of the base is locked while the new cells are legalized, and
   the changed nets are routed incrementally.
 * One round of repair on extracted parasitics buffers the new nets for

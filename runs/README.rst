@@ -62,3 +62,39 @@ the corner the run timed. Placement runs use ideal clocks.
      -
      -
      -
+   * - ``2026-12-21-bench-directed``
+     - both
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``2026-12-21-closure-release``
+     - slice, top
+     - GDS, whole sign-off of both levels (PASS, release)
+     - +223 slice, +61 top
+     - 0
+     - +5.6 slice, +10.4 top (FF)
+     - 0
+     - 0
+     - 4,638 slice, 2,714 top
+   * - ``2026-12-21-eco-rev11``
+     - slice, top
+     - ECO to GDS, whole sign-off of both levels (PASS, release)
+     - +169 slice, +62 top
+     - 0
+     - +5.5 slice, +10.5 top (FF)
+     - 0
+     - 0
+     - 4,643 slice, 2,717 top
+   * - ``2026-12-21-eco-bench``
+     - both, revision 1.1
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
