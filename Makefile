@@ -1,5 +1,9 @@
 include tools/tools.mk
 
+# Placement and routing repeat exactly only at a fixed thread count, so the count is pinned here and a count
+# given on make's command line does not change it. The top pins its own (flow/top/top.mk).
+override THREADS := 6
+
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 SHELL := /bin/bash

@@ -97,7 +97,7 @@ ECO_TOP_LIBS_FF   = $(LIBS_FF) $(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib
 ECO_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(ECO_SLICE_DIR)/abstract/$(SLICE).lef
 
-$(ECO_TOP_DIR)/%: private THREADS = 4
+$(ECO_TOP_DIR)/%: override private THREADS = 4
 $(ECO_TOP_DIR)/%: export DESIGN = $(TOP)
 $(ECO_TOP_DIR)/%: export DESIGN_FLOW = flow/top
 $(ECO_TOP_DIR)/%: export RESULTS_DIR = $(ECO_TOP_DIR)

@@ -26,7 +26,7 @@ TOP_MACRO_LEFS   := $(MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # Placement repeats exactly only at one thread count. The value is private, so that a slice built on the way
 # keeps its own count, and each recipe hands it to the tools' environment itself.
-$(TOP_DIR)/%: private THREADS = 4
+$(TOP_DIR)/%: override private THREADS = 4
 $(TOP_DIR)/%: export DESIGN = $(TOP)
 $(TOP_DIR)/%: export DESIGN_FLOW = flow/top
 $(TOP_DIR)/%: export RESULTS_DIR = $(TOP_DIR)
@@ -176,16 +176,16 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/common/picture.tcl
 
 # Sign-off subsets of the routed top, each in a folder of its own
 TOP_SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
-top-signoff-timing: private THREADS = 4
+top-signoff-timing: override private THREADS = 4
 top-signoff-timing: $(TOP_DIR)/6_final.def
 	$(TOP_SIGNOFF) --only slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions --out $(TOP_SIGNOFF_TIMING)
-top-signoff-logic: private THREADS = 4
+top-signoff-logic: override private THREADS = 4
 top-signoff-logic: $(TOP_DIR)/6_final.def
 	$(TOP_SIGNOFF) --only crossings,structure --out build/so_top_logic
-top-signoff-layout: private THREADS = 4
+top-signoff-layout: override private THREADS = 4
 top-signoff-layout: $(TOP_DIR)/6_final.def
 	$(TOP_SIGNOFF) --only placement,macros,grid,routing,antenna --out build/so_top_layout
-top-signoff-decks: private THREADS = 4
+top-signoff-decks: override private THREADS = 4
 top-signoff-decks: $(TOP_DIR)/6_final.gds
 	$(TOP_SIGNOFF) --only drc,lvs --out build/so_top_decks
 
