@@ -89,13 +89,56 @@ def double_structure(data, name):
     return data[:end] + b"".join(elements) + data[end:]
 
 
+def drop_spef_net(text):
+    """Drops the parasitics of one net that has a driver and loads, about halfway through a SPEF."""
+    nets = list(re.finditer(r"^\*D_NET (\S+) .*?^\*END\s*$\n?", text, re.M | re.S))
+    if not nets:
+        raise ValueError("the SPEF has no *D_NET section")
+    candidates = [net for net in nets if len(re.findall(r"^\*[IP] ", net.group(0), re.M)) >= 3]
+    if not candidates:
+        raise ValueError("the SPEF has no net with a driver and two loads")
+    net = candidates[len(candidates) // 2]
+    name = net.group(1)
+    mapped = re.search(r"^" + re.escape(name) + r"\s+(\S+)", text, re.M) if name.startswith("*") else None
+    print(f"parasitics of net {mapped.group(1) if mapped else name} dropped")
+    return text[:net.start()] + text[net.end():]
+
+
+def tighten_clock(text, clock, period):
+    """Gives one clock of an SDC a shorter period."""
+    changed, count = re.subn(r"^(create_clock -name " + re.escape(clock) + r" -period )\S+", rf"\g<1>{period}",
+                             text, flags=re.M)
+    if count != 1:
+        raise ValueError(f"the SDC has {count} definitions of clock {clock}, not one")
+    print(f"clock {clock} given a period of {period}")
+    return changed
+
+
+def clock_latency(text, clock, latency):
+    """Adds a source latency to one clock of an SDC."""
+    if not re.search(r"^create_clock -name " + re.escape(clock) + r" ", text, re.M):
+        raise ValueError(f"the SDC does not define clock {clock}")
+    print(f"clock {clock} given a source latency of {latency}")
+    return text + f"\nset_clock_latency -source {latency} [get_clocks {clock}]\n"
+
+
+def hold_uncertainty(text, clock, uncertainty):
+    """Raises the hold uncertainty of one clock of an SDC, as a later command overrides the earlier one."""
+    if not re.search(r"^create_clock -name " + re.escape(clock) + r" ", text, re.M):
+        raise ValueError(f"the SDC does not define clock {clock}")
+    print(f"clock {clock} given a hold uncertainty of {uncertainty}")
+    return text + f"\nset_clock_uncertainty -hold {uncertainty} [get_clocks {clock}]\n"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF or RTL file.")
+    parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF, RTL, GDS, SPEF or SDC file.")
     parser.add_argument("fault", choices=["cut-chain", "scan-enable-low", "more-slvt", "move-pin", "force-x",
-                                          "double-structure"])
+                                          "double-structure", "drop-spef-net", "tighten-clock", "clock-latency",
+                                          "hold-uncertainty"])
     parser.add_argument("source")
     parser.add_argument("copy")
-    parser.add_argument("--name", help="the pin or signal to move or force")
+    parser.add_argument("--name", help="the pin, signal or clock to move, force or change")
+    parser.add_argument("--value", help="the new period, latency or uncertainty, in the SDC's unit")
     parser.add_argument("--edge", choices=["west", "north"], default="west")
     args = parser.parse_args()
 
@@ -114,6 +157,14 @@ def main():
             text = more_slvt(text)
         elif args.fault == "move-pin":
             text = move_pin(text, args.name, args.edge)
+        elif args.fault == "drop-spef-net":
+            text = drop_spef_net(text)
+        elif args.fault == "tighten-clock":
+            text = tighten_clock(text, args.name, args.value)
+        elif args.fault == "clock-latency":
+            text = clock_latency(text, args.name, args.value)
+        elif args.fault == "hold-uncertainty":
+            text = hold_uncertainty(text, args.name, args.value)
         else:
             text = force_unknown(text, args.name)
     except (OSError, ValueError, AttributeError, struct.error) as error:

@@ -84,10 +84,12 @@ define expect_failure
 endef
 
 .PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
-        selftest-gds-structures
+        selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
+  selftest-flat-clock
 
 checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
-  selftest-gds-structures
+  selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
+  selftest-flat-clock
 
 selftest-scan-cut:
 	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
@@ -119,3 +121,42 @@ selftest-gds-structures:
 	  --name INVx1_ASAP7_75t_L
 	$(call expect_failure,gds_structures,python3 checks/gds_structures.py $(SELFTEST_DIR)/gds/$(SLICE).gds,\
 	  INVx1_ASAP7_75t_L is defined 2 times over)
+
+# The flat scripts on the routed base of both levels at one corner, with one input broken. Parasitics come from
+# the flow's files, since the sign-off folders named here do not exist.
+# $(call selftest_flat,NAME,SCRIPT,CORNER,SDC,BLOCK_SPEF)
+selftest_flat = DESIGN=$(TOP) SDC_FUNC=$(4) FLAT_CORNER=$(3) LIB_FILES="$(LIBS_$(3))" \
+  FLAT_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt FLAT_REPORT=$(SELFTEST_DIR)/$(1)/paths.rpt \
+  FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_TOP_DEF=$(TOP_DIR)/6_final.def FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef \
+  FLAT_TOP_SIGNOFF=$(SELFTEST_DIR)/$(1)/none FLAT_BLOCK=$(SLICE) FLAT_BLOCK_NETLIST=$(SLICE_DIR)/6_final.v \
+  FLAT_BLOCK_DEF=$(SLICE_DIR)/6_final.def FLAT_BLOCK_SPEF=$(5) FLAT_BLOCK_SIGNOFF=$(SELFTEST_DIR)/$(1)/none \
+  $(PNR) $(PNR_LOG) $(SELFTEST_DIR)/$(1)/session.log $(2)
+
+FLAT_SELFTEST_SDC_TIMING := $(SELFTEST_DIR)/flat_timing/$(TOP).sdc
+FLAT_SELFTEST_SDC_HOLD   := $(SELFTEST_DIR)/flat_hold/$(TOP).sdc
+FLAT_SELFTEST_SPEF       := $(SELFTEST_DIR)/flat_parasitics/$(SLICE).spef
+FLAT_SELFTEST_SDC_CLOCK  := $(SELFTEST_DIR)/flat_clock/$(TOP).sdc
+FLAT_SELFTEST_TIMING     := $(call selftest_flat,flat_timing,flow/top/flat_timing.tcl,SS,$(FLAT_SELFTEST_SDC_TIMING),$(SLICE_DIR)/6_final.spef)
+FLAT_SELFTEST_HOLD       := $(call selftest_flat,flat_hold,flow/top/flat_timing.tcl,FF,$(FLAT_SELFTEST_SDC_HOLD),$(SLICE_DIR)/6_final.spef)
+FLAT_SELFTEST_PARASITICS := $(call selftest_flat,flat_parasitics,flow/top/flat_timing.tcl,FF,$(TOP_SDC_FUNC),$(FLAT_SELFTEST_SPEF))
+FLAT_SELFTEST_CLOCK      := $(call selftest_flat,flat_clock,flow/top/flat_clock.tcl,SS,$(FLAT_SELFTEST_SDC_CLOCK),$(SLICE_DIR)/6_final.spef)
+
+selftest-flat-timing:
+	@rm -rf $(SELFTEST_DIR)/flat_timing && mkdir -p $(SELFTEST_DIR)/flat_timing
+	python3 checks/faults.py tighten-clock $(TOP_SDC_FUNC) $(FLAT_SELFTEST_SDC_TIMING) --name clk --value 1000
+	$(call expect_failure,flat_timing,$(FLAT_SELFTEST_TIMING),flat timing at SS: setup misses by)
+
+selftest-flat-hold:
+	@rm -rf $(SELFTEST_DIR)/flat_hold && mkdir -p $(SELFTEST_DIR)/flat_hold
+	python3 checks/faults.py hold-uncertainty $(TOP_SDC_FUNC) $(FLAT_SELFTEST_SDC_HOLD) --name clk --value 30
+	$(call expect_failure,flat_hold,$(FLAT_SELFTEST_HOLD),flat timing at FF: hold misses by)
+
+selftest-flat-parasitics:
+	@rm -rf $(SELFTEST_DIR)/flat_parasitics && mkdir -p $(SELFTEST_DIR)/flat_parasitics
+	python3 checks/faults.py drop-spef-net $(SLICE_DIR)/6_final.spef $(FLAT_SELFTEST_SPEF)
+	$(call expect_failure,flat_parasitics,$(FLAT_SELFTEST_PARASITICS),[0-9]* nets without parasitics)
+
+selftest-flat-clock:
+	@rm -rf $(SELFTEST_DIR)/flat_clock && mkdir -p $(SELFTEST_DIR)/flat_clock
+	python3 checks/faults.py clock-latency $(TOP_SDC_FUNC) $(FLAT_SELFTEST_SDC_CLOCK) --name clk --value 200
+	$(call expect_failure,flat_clock,$(FLAT_SELFTEST_CLOCK),flat clock at SS: insertion [0-9.]* ps over)
