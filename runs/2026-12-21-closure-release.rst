@@ -1,6 +1,11 @@
 Closure and release 1.0: one clean make signoff of both revisions
 ==================================================================
 
+This run did not reach the end in one command (below); the release comes
+from a later clean run of commit ``b5e36ff`` that passed all four
+configurations, run record ``2026-12-21-release``. The fixes and the
+figures before and after in this record stand for both runs.
+
 The design was built and signed off from a fresh clone of commit
 ``2250772`` with ``build/`` linked to an empty folder, by one command that
 make started and nothing else touched::

@@ -6,7 +6,10 @@ Revision 1.1 (the pending fast path) was made by ``make eco-slice`` and
 levels, and signed off with ``signoff/sgc_slice_eco.toml`` and
 ``signoff/sgc_top_eco.toml`` in the release run
 ``2026-12-21-closure-release`` (its ECO part, run again after the clock
-leaf fix below), from which every figure below comes.
+leaf fix below), from which every figure below comes. The later clean run
+of commit ``b5e36ff`` (run record ``2026-12-21-release``) built the same
+ECO databases, byte-identical in their DEFs, and passed both ECO
+configurations in one command; the pictures are from that run.
 
 The pictures mark each added or resized cell (``flow/eco/picture_changes.py``):
 the slice's gather around stage C in the middle of the die, and the top's lie

@@ -98,3 +98,13 @@ the corner the run timed. Placement runs use ideal clocks.
      -
      -
      -
+   * - ``2026-12-21-release``
+     - slice, top, both revisions
+     - one clean ``make signoff``: GDS and whole sign-off of all four
+       configurations (PASS, release), own scripts and their self-tests
+     - +223 slice, +61 top; +169 slice, +62 top (revision 1.1)
+     - 0
+     - +5.6 slice, +10.4 top; +5.5 slice, +10.5 top (FF)
+     - 0
+     - 0
+     - 4,638 slice, 2,714 top; 4,643 slice, 2,717 top
