@@ -8,7 +8,7 @@ levels, and signed off with ``signoff/sgc_slice_eco.toml`` and
 ``2026-12-21-closure-release`` (its ECO part, run again after the clock
 leaf fix below), from which every figure below comes. The later clean run
 of commit ``b5e36ff`` (run record ``2026-12-21-release``) built the same
-ECO databases, byte-identical in their DEFs, and passed both ECO
+ECO databases (their DEFs byte-identical to the working build's), and passed both ECO
 configurations in one command; the pictures are from that run.
 
 The pictures mark each added or resized cell (``flow/eco/picture_changes.py``):
