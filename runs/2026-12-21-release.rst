@@ -18,7 +18,23 @@ configuration ran with ``--release``. A release run cannot record; its
 ``record`` check compared every figure with ``runs/signoff.csv`` and found
 each one recorded, so the recorded figures are this run's.
 
-Verdict lines, in the order the run gave them::
+The command was then run once more in the same way, on a fresh clone of
+commit ``d554b5c``, which adds the self-tests of the own scripts to
+``make signoff`` and pins the thread count against make's command line. It
+ended with exit code 0 after 4,458 s, with the same four verdicts and the
+same figures, and its routed DEFs of all four databases are byte-identical
+to the first run's::
+
+   04:57:06 SIGNOFF PASS sgc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   05:18:17 SIGNOFF PASS sgc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   05:34:44 SIGNOFF PASS sgc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   05:56:29 SIGNOFF PASS sgc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   EXIT 0 after 4458 s
+
+Everything below comes from the first run (commit ``b5e36ff``) unless it
+says otherwise; the second run gave the same lines.
+
+Verdict lines of the first run, in the order the run gave them::
 
    03:32:17 SIGNOFF PASS sgc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    03:53:34 SIGNOFF PASS sgc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -120,10 +136,11 @@ Self-tests of the own scripts
 -----------------------------
 
 Each own script was then run once on a broken copy of its input, in the
-same build, by ``make checks-selftest`` at commit ``9edefff`` (57 s). The
-four flat self-tests are new in that commit, and ``make signoff`` now runs
-the self-tests after the own scripts; the release run above did not yet
-include them. Every one failed with the message that names its fault::
+first run's build, by ``make checks-selftest`` at commit ``9edefff``
+(57 s). The four flat self-tests are new in that commit, and ``make
+signoff`` now runs the self-tests after the own scripts: the second run
+(commit ``d554b5c``) ran them so, with the same results. Every one failed
+with the message that names its fault::
 
    scan_cut:        chain 1 is cut after 1670 flops
    scan_enable:     chain 1 does not return its pattern
@@ -142,7 +159,8 @@ figure is missing, and no broken input was tried for it.
 Hand-off
 --------
 
-``make handoff`` then ran in the same build and took 39 s. It wrote, for
+``make handoff`` then ran in the same build and took 39 s (26 s after the
+second run). It wrote, for
 each revision (``build/handoff/1.0`` and ``1.1``) and for both ``sgc_top``
 and ``sgc_slice``: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF at
 SS, TT and FF, and the SDC of modes func and shift (22 files and about
