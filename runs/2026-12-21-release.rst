@@ -46,8 +46,9 @@ The reasons the reports give for the checks that did not apply: ``frozen``,
 the base's configuration freezes nothing; ``antenna``, the kit has no
 antenna rules; ``rebuilt``, no rebuilt view is listed; ``levels`` (slice
 only), no macro is a hardened block; ``faults``, no fault is listed in the
-configurations (the project's own checks are seen to fail by
-``checks/faults.py``, which CI runs).
+configurations (the project's own checks are seen to fail on the broken
+inputs that ``checks/faults.py`` writes, by ``make checks-selftest``,
+below).
 
 Excerpts of the reports (``build/signoff/NAME/report.json``)::
 
