@@ -130,15 +130,45 @@ def hold_uncertainty(text, clock, uncertainty):
     return text + f"\nset_clock_uncertainty -hold {uncertainty} [get_clocks {clock}]\n"
 
 
+def slow_view_outputs(text, delay):
+    """Adds a delay to every clock-to-output table of a timing view, as a view written with a driving cell on
+    the clock port reads."""
+    unit = re.search(r'^\s*time_unit\s*:\s*"1(ps|ns)"\s*;', text, re.M)
+    if not unit:
+        raise ValueError("the view has no time unit of 1ps or 1ns")
+    step = float(delay) / (1000.0 if unit.group(1) == "ns" else 1.0)
+    lines, tables, rising, table, values = text.split("\n"), 0, False, False, False
+    for number, line in enumerate(lines):
+        if re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            rising = False
+        elif re.match(r"\s*timing_type\s*:\s*rising_edge\s*;", line):
+            rising = True
+        elif rising and re.match(r"\s*cell_(rise|fall)\s*\(", line):
+            table = True
+            tables += 1
+        if table and re.match(r"\s*values\s*\(", line):
+            values = True
+        if values:
+            lines[number] = re.sub(r'"[^"]*"', lambda quoted: '"' + ",".join(
+                f"{float(value) + step:.6g}" for value in quoted.group(0).strip('"').split(",")) + '"', line)
+            if ");" in line:
+                table = values = False
+    if not tables:
+        raise ValueError("the view has no clock-to-output table")
+    print(f"{tables} clock-to-output tables given {delay} more")
+    return "\n".join(lines)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF, RTL, GDS, SPEF or SDC file.")
+    parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF, RTL, GDS, SPEF, SDC or Liberty file.")
     parser.add_argument("fault", choices=["cut-chain", "scan-enable-low", "more-slvt", "move-pin", "force-x",
                                           "double-structure", "drop-spef-net", "tighten-clock", "clock-latency",
-                                          "hold-uncertainty"])
+                                          "hold-uncertainty", "slow-view-outputs"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--name", help="the pin, signal or clock to move, force or change")
-    parser.add_argument("--value", help="the new period, latency or uncertainty, in the SDC's unit")
+    parser.add_argument("--value", help="the new period, latency or uncertainty, in the SDC's unit, or the delay "
+                        "in ps that slow-view-outputs adds")
     parser.add_argument("--edge", choices=["west", "north"], default="west")
     args = parser.parse_args()
 
@@ -165,6 +195,8 @@ def main():
             text = clock_latency(text, args.name, args.value)
         elif args.fault == "hold-uncertainty":
             text = hold_uncertainty(text, args.name, args.value)
+        elif args.fault == "slow-view-outputs":
+            text = slow_view_outputs(text, args.value)
         else:
             text = force_unknown(text, args.name)
     except (OSError, ValueError, AttributeError, struct.error) as error:

@@ -76,7 +76,7 @@ SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 # $(call expect_failure,NAME,COMMAND,MESSAGE)
 define expect_failure
-	@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	@if { $(2); } > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 	  echo "error: $(1): the check passed a broken input"; exit 1; fi
 	@grep -q -e '$(3)' $(SELFTEST_DIR)/$(1).log || \
 	  { echo "error: $(1): the check failed without the message '$(3)'"; tail -n 20 $(SELFTEST_DIR)/$(1).log; exit 1; }
@@ -85,11 +85,11 @@ endef
 
 .PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
         selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
-  selftest-flat-clock
+  selftest-flat-clock selftest-boundary-views selftest-boundary-flat
 
 checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
   selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
-  selftest-flat-clock
+  selftest-flat-clock selftest-boundary-views selftest-boundary-flat
 
 selftest-scan-cut:
 	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
@@ -124,13 +124,13 @@ selftest-gds-structures:
 
 # The flat scripts on the routed base of both levels at one corner, with one input broken. Parasitics come from
 # the flow's files, since the sign-off folders named here do not exist.
-# $(call selftest_flat,NAME,SCRIPT,CORNER,SDC,BLOCK_SPEF)
+# $(call selftest_flat,NAME,SCRIPT,CORNER,SDC,BLOCK_SPEF[,SESSION])
 selftest_flat = DESIGN=$(TOP) SDC_FUNC=$(4) FLAT_CORNER=$(3) LIB_FILES="$(LIBS_$(3))" \
   FLAT_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt FLAT_REPORT=$(SELFTEST_DIR)/$(1)/paths.rpt \
   FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_TOP_DEF=$(TOP_DIR)/6_final.def FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef \
   FLAT_TOP_SIGNOFF=$(SELFTEST_DIR)/$(1)/none FLAT_BLOCK=$(SLICE) FLAT_BLOCK_NETLIST=$(SLICE_DIR)/6_final.v \
   FLAT_BLOCK_DEF=$(SLICE_DIR)/6_final.def FLAT_BLOCK_SPEF=$(5) FLAT_BLOCK_SIGNOFF=$(SELFTEST_DIR)/$(1)/none \
-  $(PNR) $(PNR_LOG) $(SELFTEST_DIR)/$(1)/session.log $(2)
+  $(PNR) $(PNR_LOG) $(SELFTEST_DIR)/$(1)/$(or $(6),session).log $(2)
 
 FLAT_SELFTEST_SDC_TIMING := $(SELFTEST_DIR)/flat_timing/$(TOP).sdc
 FLAT_SELFTEST_SDC_HOLD   := $(SELFTEST_DIR)/flat_hold/$(TOP).sdc
@@ -160,3 +160,29 @@ selftest-flat-clock:
 	@rm -rf $(SELFTEST_DIR)/flat_clock && mkdir -p $(SELFTEST_DIR)/flat_clock
 	python3 checks/faults.py clock-latency $(TOP_SDC_FUNC) $(FLAT_SELFTEST_SDC_CLOCK) --name clk --value 200
 	$(call expect_failure,flat_clock,$(FLAT_SELFTEST_CLOCK),flat clock at SS: insertion [0-9.]* ps over)
+
+# Boundary hold, once with a slice view whose clock-to-output delays are 20 ps too long (as a view written with a
+# driving cell on the clock port reads), and once with a hold uncertainty that flat timing can't meet.
+# $(call selftest_boundary,NAME,SDC,BLOCK_LIB)
+selftest_boundary = \
+	BOUNDARY_MODE=views BOUNDARY_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt FLAT_TOP_DB=$(TOP_DIR)/6_final.odb \
+	  FLAT_BLOCK_LIB=$(3) DESIGN_FLOW=flow/top RESULTS_DIR=$(SELFTEST_DIR)/$(1) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	  FAST_LIB_FILES= $(call selftest_flat,$(1),flow/top/boundary_hold.tcl,FF,$(2),$(SLICE_DIR)/6_final.spef,views) \
+	  && BOUNDARY_MODE=flat BOUNDARY_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt \
+	  $(call selftest_flat,$(1),flow/top/boundary_hold.tcl,FF,$(2),$(SLICE_DIR)/6_final.spef,flat) \
+	  && $(BOUNDARY_HOLD) $(SELFTEST_DIR)/$(1)/table.rpt
+
+BOUNDARY_SELFTEST_LIB := $(SELFTEST_DIR)/boundary_views/$(SLICE)_FF.lib
+BOUNDARY_SELFTEST_SDC := $(SELFTEST_DIR)/boundary_flat/$(TOP).sdc
+
+selftest-boundary-views:
+	@rm -rf $(SELFTEST_DIR)/boundary_views && mkdir -p $(SELFTEST_DIR)/boundary_views
+	python3 checks/faults.py slow-view-outputs $(TOP_SLICE_LIB_FF) $(BOUNDARY_SELFTEST_LIB) --value 20
+	$(call expect_failure,boundary_views,$(call selftest_boundary,boundary_views,$(TOP_SDC_FUNC),$(BOUNDARY_SELFTEST_LIB)),\
+	  the views read hold [0-9.]* ps better than flat timing)
+
+selftest-boundary-flat:
+	@rm -rf $(SELFTEST_DIR)/boundary_flat && mkdir -p $(SELFTEST_DIR)/boundary_flat
+	python3 checks/faults.py hold-uncertainty $(TOP_SDC_FUNC) $(BOUNDARY_SELFTEST_SDC) --name clk --value 30
+	$(call expect_failure,boundary_flat,$(call selftest_boundary,boundary_flat,$(BOUNDARY_SELFTEST_SDC),$(TOP_SLICE_LIB_FF)),\
+	  flat timing at FF: hold misses by)

@@ -168,9 +168,14 @@ $(ECO_TOP_DIR)/reports/flat_clock.rpt: $(ECO_FLAT_INPUTS) flow/top/flat_clock.tc
 	$(call eco_flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
 	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
 
+# Boundary hold of the ECO top, read through the ECO slice's views and flat
+$(ECO_TOP_DIR)/reports/boundary_hold.rpt: $(ECO_FLAT_INPUTS) $(ECO_TOP_DIR)/6_final.odb $(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib \
+  flow/top/boundary_hold.tcl checks/boundary_hold.py flow/top/route_settings.tcl | tools-check
+	$(call boundary_hold_recipe,eco_flat_run,$(ECO_TOP_DIR)/6_final.odb,$(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib)
+
 # OWN CHECKS OF THE ECO
 # The same scripts as on the base, on the ECO's netlists, layouts and patched RTL.
-.PHONY: eco-own-checks eco-flat-timing eco-flat-clock
+.PHONY: eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-hold
 eco-own-checks: $(ECO_SLICE_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/abstract/$(SLICE).lef
 	$(MAKE) own-checks CHECKS_DIR=build/checks_eco \
 	  SLICE_CHECK_NETLIST=$(ECO_SLICE_DIR)/6_final.v SLICE_CHECK_DEF=$(ECO_SLICE_DIR)/6_final.def \
@@ -178,6 +183,7 @@ eco-own-checks: $(ECO_SLICE_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def $(ECO_SL
 	  TOP_SLICE_LEF=$(ECO_SLICE_DIR)/abstract/$(SLICE).lef CHECK_RTL="$(sort $(ECO_SLICE_RTL) $(ECO_TOP_RTL))"
 eco-flat-timing: $(ECO_TOP_DIR)/reports/flat_timing.rpt
 eco-flat-clock: $(ECO_TOP_DIR)/reports/flat_clock.rpt
+eco-boundary-hold: $(ECO_TOP_DIR)/reports/boundary_hold.rpt
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_SLICE_DIR)/6_final.png $(ECO_TOP_DIR)/6_final.png

@@ -30,4 +30,4 @@ signoff-top-eco: signoff-slice-eco eco-top-gds
 	$(SIGNOFF) run signoff/sgc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco-scripts: signoff-top-eco
-	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock
+	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-hold

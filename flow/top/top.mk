@@ -151,19 +151,27 @@ $(TOP_DIR)/reports/flat_clock.rpt: $(TOP_FLAT_INPUTS) flow/top/flat_clock.tcl | 
 	$(call flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
 	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
 
-# Boundary hold at FF, read through the slices' timing views and flat, with the difference per direction
-$(TOP_DIR)/reports/boundary_hold.rpt: $(TOP_FLAT_INPUTS) $(TOP_DIR)/6_final.odb $(TOP_SLICE_LIB_FF) flow/top/boundary_hold.tcl | tools-check
+# Boundary hold at FF, read through the slices' timing views and flat, with the difference per direction. It
+# fails where flat timing misses hold, or where the views read hold better than flat timing by more than the
+# guard that the top's post-route hold repair keeps in hand.
+BOUNDARY_HOLD = python3 checks/boundary_hold.py --guard-file flow/top/route_settings.tcl --guard-name drt_hold_guard
+
+# $(call boundary_hold_recipe,RUN,TOP_DB,BLOCK_LIB): RUN is flat_run or eco_flat_run. The views session loads the
+# fast corner alone, as LIB_FILES.
+define boundary_hold_recipe
 	rm -f $@.tmp
 	status=0; \
-	BOUNDARY_MODE=views BOUNDARY_TABLE=$@.tmp FLAT_TOP_DB=$(TOP_DIR)/6_final.odb FLAT_BLOCK_LIB=$(TOP_SLICE_LIB_FF) \
-	  $(call flat_run,flow/top/boundary_hold.tcl,FF,$@.views) \
-	BOUNDARY_MODE=flat BOUNDARY_TABLE=$@.tmp $(call flat_run,flow/top/boundary_hold.tcl,FF,$@.flat) \
-	[ $$status = 0 ] && awk 'NR > 1 { slack[$$2 " " $$3 " " $$4] = $$5; keys[$$3 " " $$4] = 1 } \
-	  END { printf "\n%-10s %-6s %8s %8s %8s\n", "block", "into", "views", "flat", "flat-views"; \
-	  for (k in keys) { split(k, f, " "); v = slack["views " k]; x = slack["flat " k]; \
-	  if (v == "" || x == "") { print "boundary hold: missing figure for " k; exit 1 } \
-	  printf "%-10s %-6s %8.1f %8.1f %8.1f\n", f[1], f[2], v, x, x - v } }' $@.tmp > $@.diff && \
-	sort -k1,1 -k2,2 $@.diff >> $@.tmp && cat $@.tmp && mv $@.tmp $@
+	BOUNDARY_MODE=views BOUNDARY_TABLE=$@.tmp FLAT_TOP_DB=$(2) FLAT_BLOCK_LIB=$(3) FAST_LIB_FILES= \
+	  $(call $(1),flow/top/boundary_hold.tcl,FF,$@.views) \
+	mv -f $(dir $@)../logs/boundary_hold_FF.log $(dir $@)../logs/boundary_hold_FF.views.log; \
+	BOUNDARY_MODE=flat BOUNDARY_TABLE=$@.tmp $(call $(1),flow/top/boundary_hold.tcl,FF,$@.flat) \
+	[ $$status = 0 ] && cat $@.tmp && { $(BOUNDARY_HOLD) $@.tmp > $@.diff; bar=$$?; cat $@.diff; \
+	  cat $@.diff >> $@.tmp; [ $$bar = 0 ]; } && mv $@.tmp $@
+endef
+
+$(TOP_DIR)/reports/boundary_hold.rpt: $(TOP_FLAT_INPUTS) $(TOP_DIR)/6_final.odb $(TOP_SLICE_LIB_FF) flow/top/boundary_hold.tcl \
+  checks/boundary_hold.py flow/top/route_settings.tcl | tools-check
+	$(call boundary_hold_recipe,flat_run,$(TOP_DIR)/6_final.odb,$(TOP_SLICE_LIB_FF))
 
 # The shift mode on the placed top
 $(TOP_DIR)/reports/3_place.shift.timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_SDC_SHIFT) $(COMMON_TCL)
