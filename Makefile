@@ -11,6 +11,9 @@ SHELL := /bin/bash
 
 # PLATFORM
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ifeq ($(wildcard $(PLATFORM_DIR)/lef/*.lef),)
+$(error no ASAP7 platform at '$(PLATFORM_DIR)': set FLOW_HOME to the flow scripts' folder, or PLATFORM_DIR)
+endif
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS  := LVT SLVT
 

@@ -4,15 +4,26 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT := build/signoff_runs
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench bench-slice bench-top bench-eco early early-slice early-top ci
+.PHONY: bench bench-slice bench-top mutants-top mutants-slice bench-eco early early-slice early-top ci
 
-bench: bench-top bench-slice
+bench: bench-top bench-slice mutants-top mutants-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top_bench
+	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/top_bench
 
 bench-slice:
-	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
+	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/slice_bench
+
+# The mutants check runs on one core. With more, the sign-off command can fail to start a bench run with "Text
+# file busy" (seen once in CI, on the top): it writes each run's time-limit script while other threads start
+# processes, which inherit the script while it is open for writing and can still hold it when the script runs.
+# With one core it runs one process at a time, and a process started while a script is open has ended before
+# that script runs. The verdict is the same at any core count; only the time changes.
+mutants-top:
+	$(SIGNOFF) run signoff/sgc_top.toml -j 1 --only mutants --out $(SIGNOFF_OUT)/top_mutants
+
+mutants-slice:
+	$(SIGNOFF) run signoff/sgc_slice.toml -j 1 --only mutants --out $(SIGNOFF_OUT)/slice_mutants
 
 # Revision 1.1: the patched bench on the patched RTL at both levels.
 bench-eco: eco-sources
@@ -29,8 +40,20 @@ early-top: $(TOP_DIR)/1_synth.v slice-abstract
 	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/top_early
 
 # CONTINUOUS INTEGRATION
-# Make stops at the first failing step, so reaching the summary means that every step passed.
-CI_STEPS := tools-check bench-top bench-slice bench-eco trace trace-eco slice-ci early-slice early-top
+# The mutants of both levels, on one core each, run beside the other steps, which run in order. Make stops the
+# steps at the first that fails, so reaching the summary with both parts at 0 means that every step passed.
+CI_STEPS   := tools-check bench-top bench-slice bench-eco trace trace-eco slice-ci early-slice early-top
+CI_MUTANTS := mutants-top mutants-slice
+CI_MUTANTS_LOG := $(SIGNOFF_OUT)/ci_mutants.log
 
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory -j 2 -O $(CI_MUTANTS) > $(CI_MUTANTS_LOG) 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory $(CI_STEPS); steps=$$?; \
+	wait $$mutants; mutated=$$?; \
+	echo "--- mutants, on one core each ($(CI_MUTANTS_LOG))"; cat $(CI_MUTANTS_LOG); \
+	if [ $$steps = 0 ] && [ $$mutated = 0 ]; then \
+	  echo "ci: $(words $(CI_STEPS) $(CI_MUTANTS)) passed, 0 failed"; \
+	else \
+	  echo "ci: failed (steps exit $$steps, mutants exit $$mutated)"; exit 1; \
+	fi
