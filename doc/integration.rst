@@ -54,8 +54,10 @@ Inside a model, the setup and hold checks at the inputs are constraints,
 and a derate on the reader's side does not reach the clock tree behind
 them. With the specification's 5% derate, hold into a slice at FF read
 through the slice's views is 7.8 to 9.4 ps better than flat timing of the
-same layout (``make top-boundary-hold``). The top's post-route hold repair
-keeps a 10 ps guard for that reason. The same effect applies one level up:
+same layout (``make top-boundary-hold``, and ``make eco-boundary-hold``
+for revision 1.1). The top's post-route hold repair keeps a 10 ps guard
+for that reason, and the report fails where the difference exceeds the
+guard or flat timing misses hold. The same effect applies one level up:
 hold into ``sgc_top`` read through its models will be somewhat optimistic
 at the chip level, so boundary hold should be confirmed flat, with the
 netlists and parasitics above.

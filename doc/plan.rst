@@ -455,8 +455,12 @@ delays, so the top's 5% late derate never reaches the slice's own clock
 tree, which flat timing derates. With about 160 ps of insertion inside a
 slice at FF this reads boundary hold 7.8 to 9.4 ps better than flat timing
 does (``make top-boundary-hold``, which gives both figures and their
-difference, in run ``2026-12-21-closure-release``). The top's guard therefore covers the boundary, and the ECO's
-own hold repair at the top works with the same guard. Inside a slice flat
+difference, in run ``2026-12-21-closure-release``). The top's guard
+therefore covers the boundary, and the ECO's own hold repair at the top
+works with the same guard. The report holds the guard as its bar: it fails
+where the views read hold better than flat timing by more than the guard,
+or where flat timing misses hold (``make eco-boundary-hold`` does the same
+for revision 1.1). Inside a slice flat
 timing and the slice's own run agree to within about 1 ps, because the top
 drives each slice's clock pin with the slew that the slice's view assumes.
 
