@@ -154,8 +154,10 @@ with the message that names its fault::
    flat_parasitics: flat timing at FF: 4 nets without parasitics       (one net of the slice's SPEF dropped)
    flat_clock:      flat clock at SS: insertion 719.9 ps over 600      (200 ps of source latency)
 
-The boundary hold report has no bar of its own; it fails only where a
-figure is missing, and no broken input was tried for it.
+The boundary hold report had no bar of its own in these runs; it failed
+only where a figure was missing, and no broken input was tried for it.
+Commit ``3308bf0`` gives it a bar and two self-tests (run record
+``2026-12-21-ci-mutants-boundary``).
 
 Hand-off
 --------

@@ -108,3 +108,13 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - 0
      - 4,638 slice, 2,714 top; 4,643 slice, 2,717 top
+   * - ``2026-12-21-ci-mutants-boundary``
+     - both, both revisions
+     - CI with the mutants on one core; boundary hold report with a bar,
+       on the release databases
+     -
+     -
+     - boundary into a slice, flat: +13.3 (1.0), +14.1 (1.1) (FF)
+     -
+     -
+     -
