@@ -108,3 +108,17 @@ proc check_supply {nets} {
   }
   puts "check: every supply pin is connected"
 }
+
+# Runs a repair or a report with the scan enable free. The router's timer gives a net that case analysis
+# holds constant no slew at its driver, so the scan enable's buffer tree, held at 0 in func mode, read 176 ps
+# at a far load where sign-off's timer reads 329 ps against a limit of 320 ps. Slew and load limits hold in
+# every mode, so these see the tree as driven. The case analysis is that of the func constraints, which every
+# repair session reads.
+proc with_scan_enable_free {script} {
+  global scan_enable_port
+  set port [get_ports $scan_enable_port]
+  unset_case_analysis $port
+  set stopped [catch {uplevel 1 $script} result options]
+  set_case_analysis 0 $port
+  return -options $options $result
+}

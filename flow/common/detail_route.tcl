@@ -27,10 +27,14 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FUNC)
 report_corner_timing 5_2_drt_route
 add_hold_guard $drt_hold_guard $results/5_2_drt.sdc
-report_check_types -max_slew -max_capacitance -violators > $reports/5_2_drt_route.rules.rpt
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -violators > $reports/5_2_drt_route.rules.rpt
+}
 if {[sta::worst_slack_cmd min] < 0 || [file size $reports/5_2_drt_route.rules.rpt] > 0} {
   global_route -start_incremental
-  repair_design -slew_margin $drt_slew_margin -cap_margin $drt_cap_margin
+  with_scan_enable_free {
+    repair_design -slew_margin $drt_slew_margin -cap_margin $drt_cap_margin
+  }
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $drt_hold_margin
   detailed_placement

@@ -58,3 +58,50 @@ proc buffer_unbuffered_ports {buffer_cell skip} {
   }
   puts "pins: $buffered more ports buffered"
 }
+
+# Port nets that repair may not buffer, and whose buffers it may then not remove, so that each port net stays
+# a short wire to a buffer beside its pin. The buffers themselves can still be resized and their loads repaired.
+proc port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set terms [$net getITerms]
+    if {[llength $terms] != 1} continue
+    set inst [[lindex $terms 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found [list $net $inst]
+    }
+  }
+  return $found
+}
+
+proc hold_port_buffers {hold} {
+  foreach pair [port_buffers] {
+    [lindex $pair 0] setDoNotTouch $hold
+  }
+  puts "pins: [llength [port_buffers]] port nets [expr {$hold ? {held} : {released}}]"
+}
+
+# A port buffer that lies farther from its pin than the given distance (microns) goes to the point of the core
+# nearest the pin, for the next legalization to place. Repair before the port buffers can leave a port's only
+# buffer far down the net, where a timing view would show the long port net only as the pin's capacitance.
+proc move_far_port_buffers {distance} {
+  set core [[ord::get_db_block] getCoreArea]
+  set limit [ord::microns_to_dbu $distance]
+  set moved {}
+  foreach pair [port_buffers] {
+    lassign $pair net inst
+    set pin [[lindex [$net getBTerms] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} continue
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved [$inst getName]
+  }
+  puts "pins: [llength $moved] port buffers moved to their pins: [join $moved {, }]"
+}

@@ -30,18 +30,37 @@ set base [placed_cells]
 # The resynthesized netlist, with the base's scan flops and chains, replaces the logic of every register,
 # block pin and port whose function changed. Cells that still serve stay where they are.
 global_route -start_incremental
+if {$port_buffer_hold} {
+  hold_port_buffers 0
+}
 set changed_nets [pnr_take_netlist $::env(ECO_NETLIST)]
 puts "eco: $changed_nets nets changed"
 
 # A port that the base left unread loses its idle buffer in the update, so every port is buffered again.
 buffer_unbuffered_ports $port_buffer $port_buffer_skip
+if {$port_buffer_hold} {
+  hold_port_buffers 1
+}
 
+# A gate of the new netlist can take the name of a removed gate of another kind, and the update can move a
+# gate off the sites. Both are legalized with the new cells, so only the cells that keep their name, master
+# and place are held.
 set added {}
+set replaced {}
+set moved {}
 foreach inst [$block getInsts] {
-  if {![dict exists $base [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $base $name]} {
     lappend added $inst
+  } elseif {[lindex [dict get $base $name] 0] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+    lappend replaced $name
+  } elseif {[lrange [dict get $base $name] 1 2] ne [$inst getLocation]} {
+    lappend moved $name
   }
 }
+set held [dict remove $base {*}$replaced {*}$moved]
+puts "eco: [llength $replaced] cells replaced under the same name, [llength $moved] moved by the update"
 
 # NEW FLOPS ON CLOCK LEAVES
 # A new flop is clocked from an existing leaf net of its own clock, one that passes the same clock gates, so
@@ -150,9 +169,9 @@ proc hold_base {base lock} {
   }
 }
 
-hold_base $base 1
+hold_base $held 1
 detailed_placement
-hold_base $base 0
+hold_base $held 0
 check_placement -verbose
 
 # ROUTING
@@ -171,19 +190,23 @@ read_spef $results/eco_route.spef
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FUNC)
 report_corner_timing eco_route
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_route.rules.rpt
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_route.rules.rpt
+}
 add_hold_guard $drt_hold_guard $results/eco.sdc
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+with_scan_enable_free {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0
 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $drt_hold_margin
-hold_base $base 1
+hold_base $held 1
 detailed_placement
-hold_base $base 0
+hold_base $held 0
 global_route -end_incremental
 detailed_route {*}$route_options
 
@@ -205,7 +228,7 @@ set final [placed_cells]
 set counts {added 0 removed 0 moved 0 resized 0}
 set file [open $reports/eco.changes.rpt w]
 dict for {name record} $final {
-  if {![dict exists $base $name]} {
+  if {![dict exists $base $name] || $name in $replaced} {
     dict incr counts added
     puts $file "added   $name [lindex $record 0]"
     continue
@@ -221,7 +244,7 @@ dict for {name record} $final {
   }
 }
 dict for {name record} $base {
-  if {![dict exists $final $name]} {
+  if {![dict exists $final $name] || $name in $replaced} {
     dict incr counts removed
     puts $file "removed $name [lindex $record 0]"
   }
@@ -239,13 +262,3 @@ check_supply {VDD VSS}
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells $fill_cells $results/6_final.v
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-read_sdc_strict $::env(SDC_FUNC)
-
-report_design_area_summary 6_final
-report_clock_tree 6_final
-report_stage_timing 6_final
-report_corner_timing 6_final

@@ -1,6 +1,6 @@
 # The output net of a buffer or inverter (one signal input, one output), or "" for any other cell.
 proc eco_repeater_output {inst} {
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
     return ""
   }
   set inputs 0

@@ -20,3 +20,4 @@ set scan_chains {
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_L
 set port_buffer_skip {clk}
+set port_buffer_hold 0

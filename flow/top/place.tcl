@@ -145,6 +145,10 @@ report_stage_timing 3_place_global
 # PORT BUFFERS
 buffer_ports
 buffer_unbuffered_ports $port_buffer $port_buffer_skip
+if {$port_buffer_hold} {
+  move_far_port_buffers $port_buffer_reach
+  hold_port_buffers 1
+}
 
 # REPAIR
 # A second round follows legalization, which moves buffers that the repair put over the slices to the nearest
@@ -155,8 +159,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-# The setup repair removes buffers it finds in the way, port buffers among them (desc_valid lost its own
-# in one run), so every port is buffered again before legalization.
+# The port buffers are held, but every port is checked again before legalization.
 buffer_unbuffered_ports $port_buffer $port_buffer_skip
 detailed_placement
 optimize_mirroring

@@ -36,3 +36,6 @@ set scan_chains {
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_L
 set port_buffer_skip {clk pclk}
+# Held beside their pins through every repair, since chip integration reads the top through its timing view
+set port_buffer_hold 1
+set port_buffer_reach 10.0   ;# microns from the pin

@@ -15,14 +15,14 @@ set grt_setup_margin 0
 set grt_hold_margin -0.001
 
 # DETAILED ROUTE
-# The round after detailed routing mends every end within the guard of missing hold. The slices' views read
-# hold into a slice 8 ps better than flat timing, because the top's derates reach no timing check inside a
-# view, so the plan sets the guard at 10 ps.
+# The round after detailed routing mends every end within the guard of missing hold. The guard covers the
+# router's own extraction and timer, on which this round times, against the final ones (2.8 ps at worst), and
+# the slices' views against flat timing (the 1 ps bar of the boundary report).
 set drt_end_iteration 64
 set drt_hold_margin -0.001
 set drt_slew_margin 5
 set drt_cap_margin 5
-set drt_hold_guard 10.0
+set drt_hold_guard 4.0
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
