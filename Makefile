@@ -61,6 +61,54 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# FINAL PARASITICS AND REPORTS
+# The final parasitics come from OpenROAD's extraction of the DEF, and the final timing from OpenSTA, the
+# extraction and the timer that sign-off uses. The router's own extraction made the timing views read hold up
+# to 1.6 ps better than flat timing at the slices' inputs, and its timer reads a gate with two inputs on one net
+# slower than OpenSTA does (3.2 ps on the worst path of revision 1.1's slice). The final reports, the timing
+# views and the hand-off all read this one SPEF.
+EXTRACTOR = openroad -no_init -no_splash -exit -threads 1
+TIMER     = sta -no_init -no_splash -exit -threads $(THREADS)
+
+FINAL_TIMING_SCRIPTS := flow/common/final_timing.tcl flow/common/reports.tcl flow/handoff/clock_gates.py \
+  flow/handoff/merge_sdc.py
+
+# $(call final_timing_recipe,LEVEL_DIR,DESIGN,MODE,SDC,CORNERS,STAGE): OpenSTA at FF and at SS, then the hand-off
+# SDC of the mode from the constraints that both sessions wrote and the clock arrivals at SS
+define final_timing_recipe
+	@mkdir -p $(1)/handoff
+	for corner in ff ss; do \
+	  $(5) TIMING_MODE=$(3) TIMING_CORNER=$$$$corner TIMING_SDC=$(4) TIMING_NETLIST=$(1)/6_final.v \
+	    TIMING_SPEF=$(1)/6_final.spef TIMING_SDC_OUT=$(1)/handoff/$(2).$(3).$$$$corner.sdc \
+	    TIMING_PIN_SDC=$(1)/handoff/$(2).$(3).ff.sdc $$(TIMER) \
+	    flow/common/final_timing.tcl > $(1)/logs/$(6).$$$$corner.log 2>&1 || \
+	    { tail -n 20 $(1)/logs/$(6).$$$$corner.log; exit 1; }; \
+	done
+	{ head -n 2 $(1)/reports/$(6).ss.corners.rpt; head -n 2 $(1)/reports/$(6).ff.corners.rpt; \
+	  tail -n +3 $(1)/reports/$(6).ss.corners.rpt; tail -n +3 $(1)/reports/$(6).ff.corners.rpt; } > $(1)/reports/$(6).corners.rpt
+	python3 flow/handoff/merge_sdc.py $(1)/handoff/$(2).$(3).ss.sdc $(1)/handoff/$(2).$(3).ff.sdc \
+	  $(1)/handoff/$(2).$(3).ss.sdc.arrivals $(1)/handoff/$(2).$(3).sdc
+	head -n 4 $(1)/reports/$(6).corners.rpt
+endef
+
+# $(call final_outputs,LEVEL_DIR,DESIGN,SDC_FUNC,SDC_SHIFT,CORNERS)
+define final_outputs
+$(1)/6_final.def $(1)/6_final.v: $(1)/6_final.odb ;
+
+$(1)/6_final.spef: $(1)/6_final.def flow/common/extract.tcl
+	EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ $$(EXTRACTOR) -log $(1)/logs/6_final.extract.log flow/common/extract.tcl > /dev/null
+	grep '^extraction:' $(1)/logs/6_final.extract.log
+
+$(1)/reports/6_final.clock.rpt: $(1)/6_final.odb $(1)/6_final.spef $(3) flow/common/final_report.tcl
+	THREADS=$$(THREADS) $(5) $$(PNR) $$(PNR_LOG) $(1)/logs/6_final.report.log flow/common/final_report.tcl > /dev/null
+
+$(1)/reports/6_final.corners.rpt $(1)/handoff/$(2).func.sdc &: $(1)/6_final.v $(1)/6_final.spef $(3) $$(FINAL_TIMING_SCRIPTS)
+$(call final_timing_recipe,$(1),$(2),func,$(3),$(5),6_final)
+
+$(1)/reports/6_final.shift.corners.rpt $(1)/handoff/$(2).shift.sdc &: $(1)/6_final.v $(1)/6_final.spef $(4) $$(FINAL_TIMING_SCRIPTS)
+$(call final_timing_recipe,$(1),$(2),shift,$(4),$(5),6_final.shift)
+endef
+
 # SLICE
 SLICE      := sgc_slice
 SLICE_DIR  ?= build/$(SLICE)
@@ -170,7 +218,7 @@ $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/sums/6_final | tools-check
 	@mkdir -p $(@D)/logs
 	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/6_final.log flow/common/final.tcl > /dev/null
 
-$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef: $(SLICE_DIR)/6_final.odb ;
+$(eval $(call final_outputs,$(SLICE_DIR),$(SLICE),$(SLICE_SDC_FUNC),$(SLICE_SDC_SHIFT),$(SLICE_CORNERS)))
 
 # GDS, streamed from the DEF with the platform's layer map and cell layouts. The SRAM models have no
 # layout and stay empty cells.
@@ -263,7 +311,7 @@ slice-ci: slice-place slice-checks slice-equivalence
 slice-cts: $(SLICE_DIR)/4_cts.odb
 slice-grt: $(SLICE_DIR)/5_1_grt.odb
 slice-drt: $(SLICE_DIR)/5_2_drt.odb
-slice-final: $(SLICE_DIR)/6_final.odb
+slice-final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/reports/6_final.clock.rpt $(SLICE_DIR)/reports/6_final.corners.rpt $(SLICE_DIR)/reports/6_final.shift.corners.rpt
 slice-gds: $(SLICE_DIR)/6_final.gds
 slice-ir: $(SLICE_DIR)/reports/6_final.ir.rpt
 slice-final-equivalence: $(SLICE_DIR)/reports/6_final.equivalence.rpt
@@ -284,7 +332,7 @@ slice-clean:
 	rm -rf $(SLICE_DIR)
 
 .PHONY: all
-all: slice-ci slice-gds slice-abstract slice-picture
+all: slice-ci slice-final slice-gds slice-abstract slice-picture
 
 # Targets of other levels and parts
 -include flow/top/top.mk

@@ -22,6 +22,8 @@ ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
 ECO_TOP_RTL   = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_TOP_SDC_FUNC  := $(ECO_SRC)/constraints/sgc_top.func.sdc
 ECO_TOP_SDC_SHIFT := $(ECO_SRC)/constraints/sgc_top.shift.sdc
+# The patched constraints come with the patched sources.
+$(ECO_TOP_SDC_FUNC) $(ECO_TOP_SDC_SHIFT): $(ECO_SRC)/applied ;
 
 # $(call eco_synth,LEVEL_DIR,TOP,RTL,LIBS,LEFS): the base's synthesis script on the patched RTL
 define eco_synth
@@ -67,7 +69,7 @@ $(ECO_SLICE_DIR)/6_final.odb: $(ECO_SLICE_DIR)/sums/6_final | tools-check
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(call eco_stage,$(ECO_SLICE_DIR),$(SLICE_DIR))
 
-$(ECO_SLICE_DIR)/6_final.def $(ECO_SLICE_DIR)/6_final.v $(ECO_SLICE_DIR)/6_final.spef: $(ECO_SLICE_DIR)/6_final.odb ;
+$(eval $(call final_outputs,$(ECO_SLICE_DIR),$(SLICE),$(SLICE_SDC_FUNC),$(SLICE_SDC_SHIFT),))
 
 # GDS of the ECO slice
 $(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/6_final.def flow/common/gds.py checks/gds_structures.py
@@ -118,7 +120,7 @@ $(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/sums/6_final | tools-check
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(call eco_stage,$(ECO_TOP_DIR),$(TOP_DIR))
 
-$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/6_final.spef: $(ECO_TOP_DIR)/6_final.odb ;
+$(eval $(call final_outputs,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_SDC_FUNC),$(ECO_TOP_SDC_SHIFT),))
 
 $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/6_final.gds flow/common/gds.py checks/gds_structures.py
 	klayout -zz -r flow/common/gds.py -rd design_def=$< -rd out_gds=$@ -rd tech_file=$(KLAYOUT_LYT) \
@@ -133,10 +135,10 @@ $(ECO_DIR)/%/6_final.png: $(ECO_DIR)/%/6_final.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(ECO_DIR)/$*/logs/picture_6_final.log 2>&1
 
 .PHONY: eco-slice eco-top eco-slice-gds eco-top-gds eco-slice-abstract
-eco-slice: $(ECO_SLICE_DIR)/6_final.odb
+eco-slice: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/reports/6_final.clock.rpt $(ECO_SLICE_DIR)/reports/6_final.corners.rpt $(ECO_SLICE_DIR)/reports/6_final.shift.corners.rpt
 eco-slice-gds: $(ECO_SLICE_DIR)/6_final.gds
 eco-slice-abstract: $(ECO_SLICE_VIEWS)
-eco-top: $(ECO_TOP_DIR)/6_final.odb
+eco-top: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/reports/6_final.clock.rpt $(ECO_TOP_DIR)/reports/6_final.corners.rpt $(ECO_TOP_DIR)/reports/6_final.shift.corners.rpt
 eco-top-gds: $(ECO_TOP_DIR)/6_final.gds
 
 # FLAT TIMING AND CLOCK OF THE ECO
@@ -168,14 +170,19 @@ $(ECO_TOP_DIR)/reports/flat_clock.rpt: $(ECO_FLAT_INPUTS) flow/top/flat_clock.tc
 	$(call eco_flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
 	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
 
-# Boundary hold of the ECO top, read through the ECO slice's views and flat
-$(ECO_TOP_DIR)/reports/boundary_hold.rpt: $(ECO_FLAT_INPUTS) $(ECO_TOP_DIR)/6_final.odb $(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib \
-  flow/top/boundary_hold.tcl checks/boundary_hold.py flow/top/route_settings.tcl | tools-check
-	$(call boundary_hold_recipe,eco_flat_run,$(ECO_TOP_DIR)/6_final.odb,$(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib)
+# Boundary timing of the ECO top, read through the ECO slice's views and flat
+$(ECO_TOP_DIR)/reports/boundary_timing.rpt: $(ECO_FLAT_INPUTS) $(ECO_TOP_DIR)/6_final.odb $(ECO_SLICE_DIR)/abstract/$(SLICE)_SS.lib \
+  $(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib flow/top/boundary_timing.tcl checks/boundary_timing.py | tools-check
+	$(call boundary_recipe,eco_flat_run,$(ECO_TOP_DIR)/6_final.odb,$(ECO_SLICE_DIR)/abstract/$(SLICE)_SS.lib,$(ECO_SLICE_DIR)/abstract/$(SLICE)_FF.lib)
+
+# Each port of the ECO top through its own timing view and in its own timing
+$(ECO_TOP_DIR)/reports/view_ports.rpt: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(ECO_TOP_SDC_FUNC) \
+  $(ECO_TOP_DIR)/abstract/$(TOP)_SS.lib $(ECO_TOP_DIR)/abstract/$(TOP)_FF.lib $(VIEW_PORTS_INPUTS) | tools-check
+	$(call view_ports_recipe,$(ECO_TOP_DIR),$(ECO_TOP_SDC_FUNC),$(ECO_TOP_LIBS_SS),$(ECO_TOP_LIBS_FF),$(ECO_TOP_MACRO_LEFS))
 
 # OWN CHECKS OF THE ECO
 # The same scripts as on the base, on the ECO's netlists, layouts and patched RTL.
-.PHONY: eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-hold
+.PHONY: eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-timing eco-top-view-ports
 eco-own-checks: $(ECO_SLICE_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/abstract/$(SLICE).lef
 	$(MAKE) own-checks CHECKS_DIR=build/checks_eco \
 	  SLICE_CHECK_NETLIST=$(ECO_SLICE_DIR)/6_final.v SLICE_CHECK_DEF=$(ECO_SLICE_DIR)/6_final.def \
@@ -183,7 +190,8 @@ eco-own-checks: $(ECO_SLICE_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.def $(ECO_SL
 	  TOP_SLICE_LEF=$(ECO_SLICE_DIR)/abstract/$(SLICE).lef CHECK_RTL="$(sort $(ECO_SLICE_RTL) $(ECO_TOP_RTL))"
 eco-flat-timing: $(ECO_TOP_DIR)/reports/flat_timing.rpt
 eco-flat-clock: $(ECO_TOP_DIR)/reports/flat_clock.rpt
-eco-boundary-hold: $(ECO_TOP_DIR)/reports/boundary_hold.rpt
+eco-boundary-timing: $(ECO_TOP_DIR)/reports/boundary_timing.rpt
+eco-top-view-ports: $(ECO_TOP_DIR)/reports/view_ports.rpt
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_SLICE_DIR)/6_final.png $(ECO_TOP_DIR)/6_final.png

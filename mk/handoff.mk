@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # What chip integration receives for each revision, for the top and for the slice: GDS, abstract LEF, Liberty
-# for each corner (each written in a session of its own), the final netlist, parasitics for each corner and
-# the constraints of both modes. ASAP7 has one set of extraction rules, so the three corners' parasitics are
-# the same extraction under three names.
+# for each corner (each written in a session of its own), the final netlist, one SPEF and the constraints of
+# both modes. ASAP7 has one set of extraction rules, so the one extraction of the final layout serves SS, TT
+# and FF.
 HANDOFF_DIR := build/handoff
 
 # Views of the top, base and ECO
@@ -24,33 +24,76 @@ $(ECO_TOP_DIR)/abstract/$(TOP)_%.lib: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/
 	LIB_FILES="$(ECO_TOP_LIBS_$*)" FAST_LIB_FILES= VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(ECO_TOP_DIR)/6_final.spef VIEW_LIB=$@ \
 	  THREADS=4 $(PNR) $(PNR_LOG) $(ECO_TOP_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null
 
-# $(call handoff_views,LEVEL_DIR,DESIGN,SDC_FUNC,SDC_SHIFT): the files that one level's hand-off takes
-handoff_views = $(1)/6_final.gds $(1)/abstract/$(2).lef $(foreach corner,SS TT FF,$(1)/abstract/$(2)_$(corner).lib) \
-  $(1)/6_final.v $(1)/6_final.spef $(3) $(4)
+# HAND-OFF CONSTRAINTS
+# Each mode's constraints are written by the final timing sessions (see the Makefile), with every port budget a
+# number against a named clock pin, so that they read without the flow. Each is then read in a plain timing
+# session on the hand-off views at SS and at FF. There it must read without a message and leave no endpoint
+# unconstrained, and its worst setup slack at SS and hold slack at FF must lie within 1 ps of the final timing
+# report of the same mode.
+HANDOFF_CHECK_DIR := build/checks/handoff
 
-# $(call handoff_copy,LEVEL_DIR,DESIGN,SDC_FUNC,SDC_SHIFT,TARGET): copies one level's views under their names
-define handoff_copy
-	@mkdir -p $(5)
-	cp $(1)/6_final.gds $(5)/$(2).gds
-	cp $(1)/abstract/$(2).lef $(1)/abstract/$(2)_SS.lib $(1)/abstract/$(2)_TT.lib $(1)/abstract/$(2)_FF.lib $(5)/
-	cp $(1)/6_final.v $(5)/$(2).v
-	for corner in SS TT FF; do cp $(1)/6_final.spef $(5)/$(2)_$$corner.spef; done
-	cp $(3) $(5)/$(2).func.sdc
-	cp $(4) $(5)/$(2).shift.sdc
+# $(call handoff_check,NAME,LEVEL_DIR,DESIGN,SDC,SLOW_LIBS,FAST_LIBS,REFERENCE,WORK,FLAGS)
+handoff_check = python3 checks/handoff_sdc.py --name "$(1)" --design $(3) --sdc $(4) --netlist $(2)/6_final.v \
+  --spef $(2)/6_final.spef --slow-libs $(5) --fast-libs $(6) --reference $(7) --reference-name "final report" --work $(8) $(9)
+
+# $(call handoff_sdc_rules,LEVEL_DIR,DESIGN,REVISION,SLOW_LIBS,FAST_LIBS)
+define handoff_sdc_rules
+$$(HANDOFF_CHECK_DIR)/$(3)/$(2).func.rpt: $(1)/handoff/$(2).func.sdc $(1)/reports/6_final.corners.rpt \
+  $(1)/6_final.v $(1)/6_final.spef $(4) $(5) checks/handoff_sdc.py checks/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_check,$(3) $(2) func,$(1),$(2),$(1)/handoff/$(2).func.sdc,$(4),$(5),$(1)/reports/6_final.corners.rpt,$$(@D)) \
+	  > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+
+$$(HANDOFF_CHECK_DIR)/$(3)/$(2).shift.rpt: $(1)/handoff/$(2).shift.sdc $(1)/reports/6_final.shift.corners.rpt \
+  $(1)/6_final.v $(1)/6_final.spef $(4) $(5) checks/handoff_sdc.py checks/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_check,$(3) $(2) shift,$(1),$(2),$(1)/handoff/$(2).shift.sdc,$(4),$(5),$(1)/reports/6_final.shift.corners.rpt,$$(@D),--open-clock-gates) \
+	  > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
 endef
 
-HANDOFF_BASE := $(call handoff_views,$(TOP_DIR),$(TOP),$(TOP_SDC_FUNC),$(TOP_SDC_SHIFT)) \
-  $(call handoff_views,$(SLICE_DIR),$(SLICE),$(SLICE_SDC_FUNC),$(SLICE_SDC_SHIFT))
-HANDOFF_ECO := $(call handoff_views,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_SDC_FUNC),$(ECO_TOP_SDC_SHIFT)) \
-  $(call handoff_views,$(ECO_SLICE_DIR),$(SLICE),$(SLICE_SDC_FUNC),$(SLICE_SDC_SHIFT))
+$(eval $(call handoff_sdc_rules,$(TOP_DIR),$(TOP),1.0,$(TOP_LIBS_SS),$(TOP_LIBS_FF)))
+$(eval $(call handoff_sdc_rules,$(SLICE_DIR),$(SLICE),1.0,$(LIBS_SS),$(LIBS_FF)))
+$(eval $(call handoff_sdc_rules,$(ECO_TOP_DIR),$(TOP),1.1,$(ECO_TOP_LIBS_SS),$(ECO_TOP_LIBS_FF)))
+$(eval $(call handoff_sdc_rules,$(ECO_SLICE_DIR),$(SLICE),1.1,$(LIBS_SS),$(LIBS_FF)))
+
+HANDOFF_SDC_CHECKS := $(foreach revision,1.0 1.1,$(foreach design,$(TOP) $(SLICE),$(foreach mode,func shift, \
+  $(HANDOFF_CHECK_DIR)/$(revision)/$(design).$(mode).rpt)))
+
+.PHONY: handoff-sdc check-handoff-sdc
+handoff-sdc: $(foreach level,$(TOP_DIR) $(SLICE_DIR) $(ECO_TOP_DIR) $(ECO_SLICE_DIR),$(foreach mode,func shift, \
+  $(level)/handoff/$(notdir $(level)).$(mode).sdc))
+check-handoff-sdc: $(HANDOFF_SDC_CHECKS)
+	@cat $^
+
+# $(call handoff_views,LEVEL_DIR,DESIGN): the files that one level's hand-off takes
+handoff_views = $(1)/6_final.gds $(1)/abstract/$(2).lef $(foreach corner,SS TT FF,$(1)/abstract/$(2)_$(corner).lib) \
+  $(1)/6_final.v $(1)/6_final.spef $(1)/handoff/$(2).func.sdc $(1)/handoff/$(2).shift.sdc
+
+# $(call handoff_copy,LEVEL_DIR,DESIGN,TARGET): copies one level's views under their names
+define handoff_copy
+	@mkdir -p $(3)
+	cp $(1)/6_final.gds $(3)/$(2).gds
+	cp $(1)/abstract/$(2).lef $(1)/abstract/$(2)_SS.lib $(1)/abstract/$(2)_TT.lib $(1)/abstract/$(2)_FF.lib $(3)/
+	cp $(1)/6_final.v $(3)/$(2).v
+	cp $(1)/6_final.spef $(3)/$(2).spef
+	cp $(1)/handoff/$(2).func.sdc $(1)/handoff/$(2).shift.sdc $(3)/
+endef
+
+HANDOFF_BASE := $(call handoff_views,$(TOP_DIR),$(TOP)) $(call handoff_views,$(SLICE_DIR),$(SLICE))
+HANDOFF_ECO := $(call handoff_views,$(ECO_TOP_DIR),$(TOP)) $(call handoff_views,$(ECO_SLICE_DIR),$(SLICE))
 
 .PHONY: handoff
-handoff: $(HANDOFF_BASE) $(HANDOFF_ECO)
+handoff: $(HANDOFF_BASE) $(HANDOFF_ECO) $(HANDOFF_SDC_CHECKS)
 	rm -rf $(HANDOFF_DIR)
-	$(call handoff_copy,$(TOP_DIR),$(TOP),$(TOP_SDC_FUNC),$(TOP_SDC_SHIFT),$(HANDOFF_DIR)/1.0/$(TOP))
-	$(call handoff_copy,$(SLICE_DIR),$(SLICE),$(SLICE_SDC_FUNC),$(SLICE_SDC_SHIFT),$(HANDOFF_DIR)/1.0/$(SLICE))
-	$(call handoff_copy,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_SDC_FUNC),$(ECO_TOP_SDC_SHIFT),$(HANDOFF_DIR)/1.1/$(TOP))
-	$(call handoff_copy,$(ECO_SLICE_DIR),$(SLICE),$(SLICE_SDC_FUNC),$(SLICE_SDC_SHIFT),$(HANDOFF_DIR)/1.1/$(SLICE))
+	$(call handoff_copy,$(TOP_DIR),$(TOP),$(HANDOFF_DIR)/1.0/$(TOP))
+	$(call handoff_copy,$(SLICE_DIR),$(SLICE),$(HANDOFF_DIR)/1.0/$(SLICE))
+	$(call handoff_copy,$(ECO_TOP_DIR),$(TOP),$(HANDOFF_DIR)/1.1/$(TOP))
+	$(call handoff_copy,$(ECO_SLICE_DIR),$(SLICE),$(HANDOFF_DIR)/1.1/$(SLICE))
+	cat $(HANDOFF_SDC_CHECKS)
 	find $(HANDOFF_DIR) -type f | sort | xargs ls -l
 
 all: handoff

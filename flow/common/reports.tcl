@@ -73,7 +73,7 @@ proc report_clock_tree {stage} {
   set file $::reports/$stage.clock.rpt
   close [open $file w]
   foreach scene [sta::scenes] {
-    set name [$scene name]
+    set name [scene_name $scene]
     set arrivals [lsort -real [register_clock_arrivals $name]]
     set channel [open $file a]
     puts $channel [format "Corner %s: %d registers, insertion delay %.1f to %.1f ps, mean %.1f ps" $name \
@@ -104,10 +104,18 @@ proc report_clock_tree {stage} {
 
 # Worst setup and hold slack of each corner over every path group, then the ends nearest to missing hold at
 # each.
+# The router lists scenes as objects and OpenSTA by name.
+proc scene_name {scene} {
+  if {[catch {$scene name} name]} {
+    return $scene
+  }
+  return $name
+}
+
 proc report_corner_timing {stage} {
   set file [open $::reports/$stage.corners.rpt w]
   foreach scene [sta::scenes] {
-    set name [$scene name]
+    set name [scene_name $scene]
     foreach {check delay} {setup max hold min} {
       set worst ""
       set group ""
@@ -125,6 +133,6 @@ proc report_corner_timing {stage} {
   close $file
   puts [exec cat $::reports/$stage.corners.rpt]
   foreach scene [sta::scenes] {
-    report_checks -path_delay min -scenes [$scene name] -group_path_count 10 -format end >> $::reports/$stage.corners.rpt
+    report_checks -path_delay min -scenes [scene_name $scene] -group_path_count 10 -format end >> $::reports/$stage.corners.rpt
   }
 }
