@@ -159,16 +159,53 @@ def slow_view_outputs(text, delay):
     return "\n".join(lines)
 
 
+def fast_view_output(text, pin, delay):
+    """Takes a delay off the clock-to-output tables of one output pin of a timing view."""
+    unit = re.search(r'^\s*time_unit\s*:\s*"1(ps|ns)"\s*;', text, re.M)
+    if not unit:
+        raise ValueError("the view has no time unit of 1ps or 1ns")
+    step = float(delay) / (1000.0 if unit.group(1) == "ns" else 1.0)
+    start = re.search(r'^\s*pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{', text, re.M)
+    if not start:
+        raise ValueError(f"the view has no pin {pin}")
+    depth, end = 0, start.end() - 1
+    for end in range(start.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    lines, tables = text[start.start():end].split("\n"), 0
+    rising = table = values = False
+    for number, line in enumerate(lines):
+        if re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            rising = False
+        elif re.match(r"\s*timing_type\s*:\s*rising_edge\s*;", line):
+            rising = True
+        elif rising and re.match(r"\s*cell_(rise|fall)\s*\(", line):
+            table = True
+            tables += 1
+        if table and re.match(r"\s*values\s*\(", line):
+            values = True
+        if values:
+            lines[number] = re.sub(r'"[^"]*"', lambda quoted: '"' + ",".join(
+                f"{float(value) - step:.6g}" for value in quoted.group(0).strip('"').split(",")) + '"', line)
+            if ");" in line:
+                table = values = False
+    if not tables:
+        raise ValueError(f"pin {pin} of the view has no clock-to-output table")
+    print(f"{tables} clock-to-output tables of {pin} given {delay} less")
+    return text[:start.start()] + "\n".join(lines) + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a broken copy of a netlist, DEF, RTL, GDS, SPEF, SDC or Liberty file.")
     parser.add_argument("fault", choices=["cut-chain", "scan-enable-low", "more-slvt", "move-pin", "force-x",
                                           "double-structure", "drop-spef-net", "tighten-clock", "clock-latency",
-                                          "hold-uncertainty", "slow-view-outputs"])
+                                          "hold-uncertainty", "slow-view-outputs", "fast-view-output"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--name", help="the pin, signal or clock to move, force or change")
     parser.add_argument("--value", help="the new period, latency or uncertainty, in the SDC's unit, or the delay "
-                        "in ps that slow-view-outputs adds")
+                        "in ps that slow-view-outputs adds or fast-view-output takes off")
     parser.add_argument("--edge", choices=["west", "north"], default="west")
     args = parser.parse_args()
 
@@ -197,6 +234,8 @@ def main():
             text = hold_uncertainty(text, args.name, args.value)
         elif args.fault == "slow-view-outputs":
             text = slow_view_outputs(text, args.value)
+        elif args.fault == "fast-view-output":
+            text = fast_view_output(text, args.name, args.value)
         else:
             text = force_unknown(text, args.name)
     except (OSError, ValueError, AttributeError, struct.error) as error:

@@ -85,11 +85,11 @@ endef
 
 .PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
         selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
-  selftest-flat-clock selftest-boundary-views selftest-boundary-flat
+  selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 
 checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
   selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
-  selftest-flat-clock selftest-boundary-views selftest-boundary-flat
+  selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 
 selftest-scan-cut:
 	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
@@ -161,28 +161,59 @@ selftest-flat-clock:
 	python3 checks/faults.py clock-latency $(TOP_SDC_FUNC) $(FLAT_SELFTEST_SDC_CLOCK) --name clk --value 200
 	$(call expect_failure,flat_clock,$(FLAT_SELFTEST_CLOCK),flat clock at SS: insertion [0-9.]* ps over)
 
-# Boundary hold, once with a slice view whose clock-to-output delays are 20 ps too long (as a view written with a
-# driving cell on the clock port reads), and once with a hold uncertainty that flat timing can't meet.
-# $(call selftest_boundary,NAME,SDC,BLOCK_LIB)
+# Boundary timing: hold with a slice view whose clock-to-output delays are 20 ps too long (as a view written with
+# a driving cell on the clock port reads), setup with one whose clock-to-output delays are 5 ps too short, and
+# hold with an uncertainty that flat timing can't meet.
+# $(call selftest_boundary,NAME,SDC,BLOCK_LIB,CHECK,CORNER)
 selftest_boundary = \
-	BOUNDARY_MODE=views BOUNDARY_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt FLAT_TOP_DB=$(TOP_DIR)/6_final.odb \
+	BOUNDARY_MODE=views BOUNDARY_CHECK=$(4) BOUNDARY_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt FLAT_TOP_DB=$(TOP_DIR)/6_final.odb \
 	  FLAT_BLOCK_LIB=$(3) DESIGN_FLOW=flow/top RESULTS_DIR=$(SELFTEST_DIR)/$(1) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	  FAST_LIB_FILES= $(call selftest_flat,$(1),flow/top/boundary_hold.tcl,FF,$(2),$(SLICE_DIR)/6_final.spef,views) \
-	  && BOUNDARY_MODE=flat BOUNDARY_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt \
-	  $(call selftest_flat,$(1),flow/top/boundary_hold.tcl,FF,$(2),$(SLICE_DIR)/6_final.spef,flat) \
-	  && $(BOUNDARY_HOLD) $(SELFTEST_DIR)/$(1)/table.rpt
+	  FAST_LIB_FILES= $(call selftest_flat,$(1),flow/top/boundary_timing.tcl,$(5),$(2),$(SLICE_DIR)/6_final.spef,views) \
+	  && BOUNDARY_MODE=flat BOUNDARY_CHECK=$(4) BOUNDARY_TABLE=$(SELFTEST_DIR)/$(1)/table.rpt \
+	  $(call selftest_flat,$(1),flow/top/boundary_timing.tcl,$(5),$(2),$(SLICE_DIR)/6_final.spef,flat) \
+	  && $(BOUNDARY_TIMING) --checks $(4) $(SELFTEST_DIR)/$(1)/table.rpt
 
-BOUNDARY_SELFTEST_LIB := $(SELFTEST_DIR)/boundary_views/$(SLICE)_FF.lib
-BOUNDARY_SELFTEST_SDC := $(SELFTEST_DIR)/boundary_flat/$(TOP).sdc
+BOUNDARY_SELFTEST_LIB       := $(SELFTEST_DIR)/boundary_views/$(SLICE)_FF.lib
+BOUNDARY_SELFTEST_SETUP_LIB := $(SELFTEST_DIR)/boundary_setup/$(SLICE)_SS.lib
+BOUNDARY_SELFTEST_SDC       := $(SELFTEST_DIR)/boundary_flat/$(TOP).sdc
 
 selftest-boundary-views:
 	@rm -rf $(SELFTEST_DIR)/boundary_views && mkdir -p $(SELFTEST_DIR)/boundary_views
 	python3 checks/faults.py slow-view-outputs $(TOP_SLICE_LIB_FF) $(BOUNDARY_SELFTEST_LIB) --value 20
-	$(call expect_failure,boundary_views,$(call selftest_boundary,boundary_views,$(TOP_SDC_FUNC),$(BOUNDARY_SELFTEST_LIB)),\
+	$(call expect_failure,boundary_views,$(call selftest_boundary,boundary_views,$(TOP_SDC_FUNC),$(BOUNDARY_SELFTEST_LIB),hold,FF),\
 	  the views read hold [0-9.]* ps better than flat timing)
+
+selftest-boundary-setup:
+	@rm -rf $(SELFTEST_DIR)/boundary_setup && mkdir -p $(SELFTEST_DIR)/boundary_setup
+	python3 checks/faults.py slow-view-outputs $(TOP_SLICE_LIB_SS) $(BOUNDARY_SELFTEST_SETUP_LIB) --value=-5
+	$(call expect_failure,boundary_setup,$(call selftest_boundary,boundary_setup,$(TOP_SDC_FUNC),$(BOUNDARY_SELFTEST_SETUP_LIB),setup,SS),\
+	  the views read setup [0-9.]* ps better than flat timing)
 
 selftest-boundary-flat:
 	@rm -rf $(SELFTEST_DIR)/boundary_flat && mkdir -p $(SELFTEST_DIR)/boundary_flat
 	python3 checks/faults.py hold-uncertainty $(TOP_SDC_FUNC) $(BOUNDARY_SELFTEST_SDC) --name clk --value 30
-	$(call expect_failure,boundary_flat,$(call selftest_boundary,boundary_flat,$(BOUNDARY_SELFTEST_SDC),$(TOP_SLICE_LIB_FF)),\
+	$(call expect_failure,boundary_flat,$(call selftest_boundary,boundary_flat,$(BOUNDARY_SELFTEST_SDC),$(TOP_SLICE_LIB_FF),hold,FF),\
 	  flat timing at FF: hold misses by)
+
+# The top's ports at SS, with one output's clock-to-output delay 5 ps short in the top's slow view
+VIEW_PORTS_SELFTEST_LIB := $(SELFTEST_DIR)/view_ports/$(TOP)_SS.lib
+VIEW_PORTS_SELFTEST = $(call view_ports_run,$(TOP_DIR),$(TOP_SDC_FUNC),$(TOP_LIBS_SS),$(TOP_MACRO_LEFS),$(VIEW_PORTS_SELFTEST_LIB),SS,setup,$(SELFTEST_DIR)/view_ports)
+
+selftest-view-ports:
+	@rm -rf $(SELFTEST_DIR)/view_ports && mkdir -p $(SELFTEST_DIR)/view_ports
+	python3 checks/faults.py fast-view-output $(TOP_DIR)/abstract/$(TOP)_SS.lib $(VIEW_PORTS_SELFTEST_LIB) --name desc_ready --value 5
+	$(call expect_failure,view_ports,$(VIEW_PORTS_SELFTEST) && $(VIEW_PORTS) $(SELFTEST_DIR)/view_ports/table.rpt --checks setup,\
+	  the view reads setup [0-9.]* ps better than own timing at desc_ready)
+
+# Hand-off constraints of the slice without the output delays of one port, which leaves that port unconstrained
+HANDOFF_SELFTEST_SDC := $(SELFTEST_DIR)/handoff_sdc/$(SLICE).func.sdc
+
+.PHONY: selftest-handoff-sdc
+checks-selftest: selftest-handoff-sdc
+
+selftest-handoff-sdc: $(SLICE_DIR)/handoff/$(SLICE).func.sdc
+	@rm -rf $(SELFTEST_DIR)/handoff_sdc && mkdir -p $(SELFTEST_DIR)/handoff_sdc
+	grep -v '^set_output_delay .*\[get_ports {ctl_drop}\]$$' $< > $(HANDOFF_SELFTEST_SDC)
+	$(call expect_failure,handoff_sdc,$(call handoff_check,selftest $(SLICE) func,$(SLICE_DIR),$(SLICE),\
+	  $(HANDOFF_SELFTEST_SDC),$(LIBS_SS),$(LIBS_FF),$(SLICE_DIR)/reports/6_final.corners.rpt,\
+	  $(SELFTEST_DIR)/handoff_sdc),the timing setup at SS is incomplete)

@@ -18,7 +18,10 @@ bench-slice:
 # file busy" (seen once in CI, on the top): it writes each run's time-limit script while other threads start
 # processes, which inherit the script while it is open for writing and can still hold it when the script runs.
 # With one core it runs one process at a time, and a process started while a script is open has ended before
-# that script runs. The verdict is the same at any core count; only the time changes.
+# that script runs. No other core count is safe: from two cores on, one run of the check's bench can start while
+# another writes its script. The verdict is the same at any core count; only the time changes.
+# At one core the top's check takes about 25 minutes and sets the length of CI, because most of its equivalence
+# proofs run to the command's limit of 20 s of processor time, one after another.
 mutants-top:
 	$(SIGNOFF) run signoff/sgc_top.toml -j 1 --only mutants --out $(SIGNOFF_OUT)/top_mutants
 

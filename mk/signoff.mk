@@ -3,31 +3,65 @@
 # top's level check reads the slice's run, and then the project's own scripts on the final databases, each
 # also run once on a broken copy of its input, where it must fail. The base revision comes first, then the
 # ECO on its routed databases.
-.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-slice-eco signoff-top-eco signoff-eco-scripts
+.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-slice-eco signoff-top-eco signoff-eco-scripts \
+  placed-cells eco-placed-cells
 
 # Flags for every whole run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-scripts signoff-eco-scripts
 
-signoff-slice: slice-gds slice-abstract slice-picture
+signoff-slice: slice-final slice-gds slice-abstract slice-picture
 	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-slice top-gds top-picture
+signoff-top: signoff-slice top-final top-gds top-picture
 	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: signoff-top
-	$(MAKE) own-checks top-flat-timing top-flat-clock top-boundary-hold checks-selftest \
+	$(MAKE) own-checks top-flat-timing top-flat-clock top-boundary-timing top-view-ports placed-cells checks-selftest \
 	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice
 
 # The default goal builds the top as well.
 all: top-gds top-picture
 
-signoff-slice-eco: signoff-scripts eco-slice-gds eco-slice-abstract eco-pictures
+signoff-slice-eco: signoff-scripts eco-slice eco-slice-gds eco-slice-abstract eco-pictures
 	$(SIGNOFF) run signoff/sgc_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: signoff-slice-eco eco-top-gds
+signoff-top-eco: signoff-slice-eco eco-top eco-top-gds
 	$(SIGNOFF) run signoff/sgc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco-scripts: signoff-top-eco
-	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-hold
+	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-timing eco-top-view-ports eco-placed-cells
+
+# PLACED CELLS
+# Each level's placed cells by the step that made them, counted as sign-off counts them; the top's report adds
+# its slices. An ECO level is read against its base layout.
+PLACED_CELLS = python3 flow/common/placed_cells.py
+
+$(SLICE_DIR)/reports/placed_cells.rpt: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/1_synth.v flow/common/placed_cells.py
+	$(PLACED_CELLS) --def $< --synth $(SLICE_DIR)/1_synth.v --lefs $(CELL_LEFS) $(MACRO_LEFS) > $@.tmp
+	mv $@.tmp $@ && cat $@
+
+$(TOP_DIR)/reports/placed_cells.rpt: $(TOP_DIR)/6_final.def $(TOP_DIR)/1_synth.v $(SLICE_DIR)/reports/placed_cells.rpt \
+  flow/common/placed_cells.py
+	$(PLACED_CELLS) --def $< --synth $(TOP_DIR)/1_synth.v --lefs $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --block $(SLICE) --block-report $(SLICE_DIR)/reports/placed_cells.rpt > $@.tmp
+	mv $@.tmp $@ && cat $@
+
+$(ECO_SLICE_DIR)/reports/placed_cells.rpt: $(ECO_SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.def $(SLICE_DIR)/1_synth.v \
+  flow/common/placed_cells.py
+	$(PLACED_CELLS) --def $< --synth $(SLICE_DIR)/1_synth.v --base-def $(SLICE_DIR)/6_final.def \
+	  --eco-netlist $(ECO_SLICE_DIR)/eco_netlist.v --eco-changes $(ECO_SLICE_DIR)/reports/eco.changes.rpt \
+	  --lefs $(CELL_LEFS) $(MACRO_LEFS) > $@.tmp
+	mv $@.tmp $@ && cat $@
+
+$(ECO_TOP_DIR)/reports/placed_cells.rpt: $(ECO_TOP_DIR)/6_final.def $(TOP_DIR)/6_final.def $(TOP_DIR)/1_synth.v \
+  $(ECO_SLICE_DIR)/reports/placed_cells.rpt flow/common/placed_cells.py
+	$(PLACED_CELLS) --def $< --synth $(TOP_DIR)/1_synth.v --base-def $(TOP_DIR)/6_final.def \
+	  --eco-netlist $(ECO_TOP_DIR)/eco_netlist.v --eco-changes $(ECO_TOP_DIR)/reports/eco.changes.rpt \
+	  --lefs $(CELL_LEFS) $(ECO_TOP_MACRO_LEFS) \
+	  --block $(SLICE) --block-report $(ECO_SLICE_DIR)/reports/placed_cells.rpt > $@.tmp
+	mv $@.tmp $@ && cat $@
+
+placed-cells: $(SLICE_DIR)/reports/placed_cells.rpt $(TOP_DIR)/reports/placed_cells.rpt
+eco-placed-cells: $(ECO_SLICE_DIR)/reports/placed_cells.rpt $(ECO_TOP_DIR)/reports/placed_cells.rpt

@@ -101,7 +101,7 @@ $(eval $(call content_sum,$(TOP_DIR)/sums/6_final,$(TOP_DIR)/5_2_drt.odb $(TOP_S
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/sums/6_final | tools-check
 	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/6_final.log flow/common/final.tcl > /dev/null
 
-$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
+$(eval $(call final_outputs,$(TOP_DIR),$(TOP),$(TOP_SDC_FUNC),$(TOP_SDC_SHIFT),$(TOP_CORNERS)))
 
 # GDS, merged from the DEF with the platform's layer map and cell layouts and the slice's own GDS. The SRAM
 # models have no layout and stay empty cells. The DEF reader takes relative LEF paths from the DEF's folder,
@@ -151,27 +151,66 @@ $(TOP_DIR)/reports/flat_clock.rpt: $(TOP_FLAT_INPUTS) flow/top/flat_clock.tcl | 
 	$(call flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
 	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
 
-# Boundary hold at FF, read through the slices' timing views and flat, with the difference per direction. It
-# fails where flat timing misses hold, or where the views read hold better than flat timing by more than the
-# guard that the top's post-route hold repair keeps in hand.
-BOUNDARY_HOLD = python3 checks/boundary_hold.py --guard-file flow/top/route_settings.tcl --guard-name drt_hold_guard
+# Setup at SS and hold at FF across the slices' boundary, read through the slices' timing views and flat, with the
+# difference per direction. It fails where flat timing misses, or where the views read better than flat timing by
+# more than the bar.
+BOUNDARY_BAR    := 1.0
+BOUNDARY_TIMING  = python3 checks/boundary_timing.py --bar $(BOUNDARY_BAR)
 
-# $(call boundary_hold_recipe,RUN,TOP_DB,BLOCK_LIB): RUN is flat_run or eco_flat_run. The views session loads the
-# fast corner alone, as LIB_FILES.
-define boundary_hold_recipe
+# $(call boundary_sessions,RUN,CHECK,CORNER,TOP_DB,BLOCK_LIB): RUN is flat_run or eco_flat_run. The views session
+# loads the one corner alone, as LIB_FILES, and its log is kept beside the flat session's.
+define boundary_sessions
+	BOUNDARY_MODE=views BOUNDARY_CHECK=$(2) BOUNDARY_TABLE=$@.tmp FLAT_TOP_DB=$(4) FLAT_BLOCK_LIB=$(5) FAST_LIB_FILES= \
+	  $(call $(1),flow/top/boundary_timing.tcl,$(3),$@.views) \
+	mv -f $(dir $@)../logs/boundary_timing_$(3).log $(dir $@)../logs/boundary_timing_$(3).views.log; \
+	BOUNDARY_MODE=flat BOUNDARY_CHECK=$(2) BOUNDARY_TABLE=$@.tmp $(call $(1),flow/top/boundary_timing.tcl,$(3),$@.flat)
+endef
+
+# $(call boundary_recipe,RUN,TOP_DB,BLOCK_LIB_SS,BLOCK_LIB_FF)
+define boundary_recipe
 	rm -f $@.tmp
 	status=0; \
-	BOUNDARY_MODE=views BOUNDARY_TABLE=$@.tmp FLAT_TOP_DB=$(2) FLAT_BLOCK_LIB=$(3) FAST_LIB_FILES= \
-	  $(call $(1),flow/top/boundary_hold.tcl,FF,$@.views) \
-	mv -f $(dir $@)../logs/boundary_hold_FF.log $(dir $@)../logs/boundary_hold_FF.views.log; \
-	BOUNDARY_MODE=flat BOUNDARY_TABLE=$@.tmp $(call $(1),flow/top/boundary_hold.tcl,FF,$@.flat) \
-	[ $$status = 0 ] && cat $@.tmp && { $(BOUNDARY_HOLD) $@.tmp > $@.diff; bar=$$?; cat $@.diff; \
+	$(call boundary_sessions,$(1),setup,SS,$(2),$(3)) \
+	$(call boundary_sessions,$(1),hold,FF,$(2),$(4)) \
+	[ $$status = 0 ] && cat $@.tmp && { $(BOUNDARY_TIMING) $@.tmp > $@.diff; bar=$$?; cat $@.diff; \
 	  cat $@.diff >> $@.tmp; [ $$bar = 0 ]; } && mv $@.tmp $@
 endef
 
-$(TOP_DIR)/reports/boundary_hold.rpt: $(TOP_FLAT_INPUTS) $(TOP_DIR)/6_final.odb $(TOP_SLICE_LIB_FF) flow/top/boundary_hold.tcl \
-  checks/boundary_hold.py flow/top/route_settings.tcl | tools-check
-	$(call boundary_hold_recipe,flat_run,$(TOP_DIR)/6_final.odb,$(TOP_SLICE_LIB_FF))
+$(TOP_DIR)/reports/boundary_timing.rpt: $(TOP_FLAT_INPUTS) $(TOP_DIR)/6_final.odb $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) \
+  flow/top/boundary_timing.tcl checks/boundary_timing.py | tools-check
+	$(call boundary_recipe,flat_run,$(TOP_DIR)/6_final.odb,$(TOP_SLICE_LIB_SS),$(TOP_SLICE_LIB_FF))
+
+# Each port of the top read through the top's own timing view, as chip integration reads it, and in the top's
+# own timing from its final database, setup at SS and hold at FF. It fails where the view reads a port's slack
+# better than own timing by more than the bar, and lists every port group's difference.
+VIEW_PORTS_BAR    := 1.0
+VIEW_PORTS         = python3 checks/view_ports.py --bar $(VIEW_PORTS_BAR)
+VIEW_PORTS_INPUTS  = flow/top/view_ports.tcl flow/top/view_ports_read.tcl checks/view_ports.py
+
+# $(call view_ports_run,LEVEL_DIR,SDC,LIBS,MACRO_LEFS,VIEW_LIB,CORNER,CHECK,WORK): the own session, which writes
+# the port constraints, then the view session on them, both adding rows to WORK/table.rpt
+view_ports_run = DESIGN=$(TOP) DESIGN_FLOW=flow/top RESULTS_DIR=$(8) SDC_FUNC=$(2) LIB_FILES="$(3)" FAST_LIB_FILES= \
+  MACRO_LEFS="$(4)" PORTS_CORNER=$(6) PORTS_CHECK=$(7) PORTS_DB=$(1)/6_final.odb PORTS_SPEF=$(1)/6_final.spef \
+  PORTS_SDC=$(8)/ports_$(6).sdc PORTS_TABLE=$(8)/table.rpt THREADS=$(THREADS) \
+  $(PNR) $(PNR_LOG) $(8)/own_$(6).log flow/top/view_ports.tcl > /dev/null \
+  && DESIGN=$(TOP) LIB_FILES="$(LIBS_$(6))" PORTS_VIEW_LIB=$(5) PORTS_CORNER=$(6) PORTS_CHECK=$(7) \
+  PORTS_SDC=$(8)/ports_$(6).sdc PORTS_WRAPPER=$(8)/wrapper.v PORTS_TABLE=$(8)/table.rpt \
+  sta -no_init -no_splash -exit flow/top/view_ports_read.tcl > $(8)/view_$(6).log 2>&1
+
+# $(call view_ports_recipe,LEVEL_DIR,SDC,LIBS_SS,LIBS_FF,MACRO_LEFS)
+define view_ports_recipe
+	rm -rf $(1)/view_ports && mkdir -p $(1)/view_ports
+	$(call view_ports_run,$(1),$(2),$(3),$(5),$(1)/abstract/$(TOP)_SS.lib,SS,setup,$(1)/view_ports) \
+	  || { tail -n 5 $(1)/view_ports/*_SS.log; exit 1; }
+	$(call view_ports_run,$(1),$(2),$(4),$(5),$(1)/abstract/$(TOP)_FF.lib,FF,hold,$(1)/view_ports) \
+	  || { tail -n 5 $(1)/view_ports/*_FF.log; exit 1; }
+	cp $(1)/view_ports/table.rpt $@.tmp
+	$(VIEW_PORTS) $@.tmp --checks setup hold > $@.diff; bar=$$?; cat $@.diff; cat $@.diff >> $@.tmp; [ $$bar = 0 ] && mv $@.tmp $@
+endef
+
+$(TOP_DIR)/reports/view_ports.rpt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SDC_FUNC) $(TOP_DIR)/abstract/$(TOP)_SS.lib \
+  $(TOP_DIR)/abstract/$(TOP)_FF.lib $(VIEW_PORTS_INPUTS) | tools-check
+	$(call view_ports_recipe,$(TOP_DIR),$(TOP_SDC_FUNC),$(TOP_LIBS_SS),$(TOP_LIBS_FF),$(TOP_MACRO_LEFS))
 
 # The shift mode on the placed top
 $(TOP_DIR)/reports/3_place.shift.timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_SDC_SHIFT) $(COMMON_TCL)
@@ -198,7 +237,7 @@ top-signoff-decks: $(TOP_DIR)/6_final.gds
 	$(TOP_SIGNOFF) --only drc,lvs --out build/so_top_decks
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-checks top-ci top-picture top-clean top-cts top-grt top-drt \
-        top-final top-gds top-ir top-flat-timing top-flat-clock top-boundary-hold top-signoff-timing top-signoff-logic top-signoff-layout \
+        top-final top-gds top-ir top-flat-timing top-flat-clock top-boundary-timing top-view-ports top-signoff-timing top-signoff-logic top-signoff-layout \
         top-signoff-decks
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -210,11 +249,12 @@ top-picture: $(TOP_DIR)/3_place.png $(TOP_DIR)/6_final.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-drt: $(TOP_DIR)/5_2_drt.odb
-top-final: $(TOP_DIR)/6_final.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.clock.rpt $(TOP_DIR)/reports/6_final.corners.rpt $(TOP_DIR)/reports/6_final.shift.corners.rpt
 top-gds: $(TOP_DIR)/6_final.gds
 top-ir: $(TOP_DIR)/reports/6_final.ir.rpt
 top-flat-timing: $(TOP_DIR)/reports/flat_timing.rpt
-top-boundary-hold: $(TOP_DIR)/reports/boundary_hold.rpt
+top-boundary-timing: $(TOP_DIR)/reports/boundary_timing.rpt
+top-view-ports: $(TOP_DIR)/reports/view_ports.rpt
 top-flat-clock: $(TOP_DIR)/reports/flat_clock.rpt
 top-clean:
 	rm -rf $(TOP_DIR)/1_synth* $(TOP_DIR)/[2-6]_* $(TOP_DIR)/sums $(TOP_DIR)/logs $(TOP_DIR)/reports
