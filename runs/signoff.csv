@@ -17,49 +17,49 @@ sgc_slice,wire_length_um,252965
 sgc_slice_eco,bench_hit_latency_max_cycles,8
 sgc_slice_eco,bench_hit_lookups_per_kcycle,1000
 sgc_slice_eco,bench_walk_interval_cycles,14
-sgc_slice_eco,cell_area_um2,4642.74
+sgc_slice_eco,cell_area_um2,4642.78
 sgc_slice_eco,core_area_um2,21608.6
 sgc_slice_eco,die_area_um2,22393.4
 sgc_slice_eco,eco_cells_changed,58
 sgc_slice_eco,excepted_endpoints,0
 sgc_slice_eco,exceptions,2
-sgc_slice_eco,hold_slack_ns,0.005528
+sgc_slice_eco,hold_slack_ns,0.005524
 sgc_slice_eco,period_ns,1.25
-sgc_slice_eco,power_mw,37.5298
-sgc_slice_eco,setup_slack_ns,0.163696
+sgc_slice_eco,power_mw,37.5314
+sgc_slice_eco,setup_slack_ns,0.169363
 sgc_slice_eco,synth_cells,18418
 sgc_slice_eco,timed_endpoints,33068
-sgc_slice_eco,wire_length_um,253625
+sgc_slice_eco,wire_length_um,253648
 sgc_top,bench_hit_latency_max_cycles,8
 sgc_top,bench_hit_lookups_per_kcycle,1000
 sgc_top,bench_walk_interval_cycles,14
-sgc_top,cell_area_um2,2714.48
+sgc_top,cell_area_um2,2675.65
 sgc_top,core_area_um2,126927
 sgc_top,die_area_um2,130359
 sgc_top,excepted_endpoints,898
 sgc_top,exceptions,20
-sgc_top,hold_slack_ns,0.010432
+sgc_top,hold_slack_ns,0.001535
 sgc_top,max_delays_ns,1.25
 sgc_top,period_ns,1.25
-sgc_top,power_mw,190.814
-sgc_top,setup_slack_ns,0.061406
-sgc_top,synth_cells,9343
+sgc_top,power_mw,190.873
+sgc_top,setup_slack_ns,0.140622
+sgc_top,synth_cells,9335
 sgc_top,timed_endpoints,19924
-sgc_top,wire_length_um,567074
+sgc_top,wire_length_um,572100
 sgc_top_eco,bench_hit_latency_max_cycles,8
 sgc_top_eco,bench_hit_lookups_per_kcycle,1000
 sgc_top_eco,bench_walk_interval_cycles,14
-sgc_top_eco,cell_area_um2,2717.26
+sgc_top_eco,cell_area_um2,2677.66
 sgc_top_eco,core_area_um2,126927
 sgc_top_eco,die_area_um2,130359
-sgc_top_eco,eco_cells_changed,35
+sgc_top_eco,eco_cells_changed,31
 sgc_top_eco,excepted_endpoints,902
 sgc_top_eco,exceptions,20
-sgc_top_eco,hold_slack_ns,0.0105
+sgc_top_eco,hold_slack_ns,0.00518
 sgc_top_eco,max_delays_ns,1.25
 sgc_top_eco,period_ns,1.25
-sgc_top_eco,power_mw,190.831
-sgc_top_eco,setup_slack_ns,0.061512
-sgc_top_eco,synth_cells,9427
+sgc_top_eco,power_mw,190.89
+sgc_top_eco,setup_slack_ns,0.140741
+sgc_top_eco,synth_cells,9399
 sgc_top_eco,timed_endpoints,19944
-sgc_top_eco,wire_length_um,567926
+sgc_top_eco,wire_length_um,572893
