@@ -32,35 +32,102 @@ for the top and one for the slice in each:
        the slice's signal pins on the south edge
    * - ``NAME_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, each written in a session with only its own corner,
-       from constraints that give the clock ports no driving cell
+       with the level's derates and without the clock ports' driving cell
+       (see Timing across the boundary)
    * - ``NAME.v``
      - final netlist with scan stitched
-   * - ``NAME_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics of that level; ASAP7 has one set of extraction rules, so
-       the three files hold the same extraction
+   * - ``NAME.spef``
+     - parasitics of that level for every corner, since ASAP7 has one set of
+       extraction rules and one extraction of the final layout serves SS, TT
+       and FF
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - constraints of both modes
+     - constraints of both modes in plain SDC, which source no file and
+       read no variable, with each port delay given against a named clock pin
 
 The top's netlist instantiates ``sgc_slice``. For flat timing, link it
 with the slice's netlist of the same revision and read the slice's
 parasitics once for each of ``u_slice0`` to ``u_slice3``.
 
+The flow's own constraints count each port budget from the mean clock
+arrival of the routed tree, which a procedure of the sign-off installation
+measures while the SDC is read, at each corner on its own: it names the
+register clock pin nearest the mean arrival (``-reference_pin``), which
+can be a different pin at SS and at FF. The hand-off constraints hold that
+result. We read the final netlist, its SPEF and the flow's constraints in
+OpenSTA, one corner a session, and write the constraints out with its SDC
+writer. A timer keeps one reference pin for each port and clock, so each
+port names the pin chosen at FF for both of its delays; its minimum delay
+is the flow's, and its maximum delay is moved by the difference of the two
+pins' late clock arrivals at SS. Setup at SS and hold at FF then read as in
+the flow, and at any other corner the budgets follow the clock tree. The
+writer ties every driving cell to the slow corner's library, so that name
+is taken out and the cell is found by its name alone. Derates, case
+analysis, driving cells, loads, clock uncertainty, maximum delays and
+false paths are kept as written.
+
+``make check-handoff-sdc`` reads each file in a plain OpenSTA session with
+the netlist, the SPEF, the kit's libraries of one corner and, for the top,
+the slice's view of that corner. A file fails on any message while it is
+read, on an unconstrained endpoint, or where the worst setup slack at SS or
+hold slack at FF lies more than 1 ps from the flow's. The flow's figures
+are the final timing reports of each mode (``6_final.corners.rpt`` and
+``6_final.shift.corners.rpt``), which OpenSTA writes from the same netlist
+and SPEF, one corner a session, as sign-off times the layout.
+``make handoff`` runs the check first.
+
+Note that the kit's clock gates give the enabled fall from ``CLK`` to
+``GCLK`` a condition and the rise none. A plain OpenSTA session drops the
+rise once the condition holds, which ``scan_en`` held high makes true, so
+in shift mode no rising clock passes a gate and several thousand endpoints
+of each level go unconstrained. In shift mode the flow's final timing and
+the check read copies of the gates with that condition removed, and chip
+timing of shift mode needs the same; functional mode reads the kit's
+libraries as they are.
+
 Timing across the boundary
 --------------------------
 
-The timing models leave the clock port's driver out, so they no longer
-carry its 25 ps into every arc. One difference from flat timing remains.
-Inside a model, the setup and hold checks at the inputs are constraints,
-and a derate on the reader's side does not reach the clock tree behind
-them. With the specification's 5% derate, hold into a slice at FF read
-through the slice's views is 7.8 to 9.4 ps better than flat timing of the
-same layout (``make top-boundary-hold``, and ``make eco-boundary-hold``
-for revision 1.1). The top's post-route hold repair keeps a 10 ps guard
-for that reason, and the report fails where the difference exceeds the
-guard or flat timing misses hold. The same effect applies one level up:
-hold into ``sgc_top`` read through its models will be somewhat optimistic
-at the chip level, so boundary hold should be confirmed flat, with the
-netlists and parasitics above.
+Each timing model is written from the final SPEF with its own level's
+derates in effect, in a session with only its corner loaded and without
+the clock ports' driving cell. The model's setup and hold checks at the
+inputs then hold the level's derated clock tree and data paths, as flat
+timing does, while its delay arcs (clock to output) come out underated.
+Read a model the way the top reads the slices:
+
+* derate its delay arcs with the chip's own cell derate, as
+  ``set_timing_derate -cell_delay`` does, and
+* leave its checks underated. A ``-cell_check`` derate would count the
+  block's derate twice.
+
+Two constraints of ``sgc_top`` are bounds that ignore clock latency: the
+raw resets ``rst_n`` and ``presetn`` must reach the first stage of their
+synchronizers within 1.25 ns. A Liberty model cannot hold such an
+exception, so the setup checks of those two pins are moved by the capture
+clock's latency and by the bound's difference from the clock period. Read
+through the model, each then meets its bound with margin to spare, which
+makes the model pessimistic on these two pins only (at SS, 34 ps at
+``rst_n`` and 16 ps at ``presetn``, against no more than 0.9 ps at any
+other port).
+
+A model shows the wire between a port and its first cell only as pin
+capacitance. The top's port buffers are therefore held beside their pins
+through every repair, so that each port net is a short wire.
+
+Two reports compare the models with the layout they stand for, on both
+revisions, and fail where a model reads better by more than 1 ps:
+
+* ``make top-boundary-timing`` (``make eco-boundary-timing`` for 1.1)
+  times setup at SS and hold at FF across the edge of each of the four
+  slices, in both directions, once through the slices' models and once
+  flat through their netlists. It also fails where flat timing misses.
+* ``make top-view-ports`` (``make eco-top-view-ports``) times every data
+  port of ``sgc_top`` through the top's own models, in a plain OpenSTA
+  session around one instance of the model, against the top's own timing
+  of the same port.
+
+The figures of the release are in run record ``2026-12-21-release-1.0.1``.
+Boundary hold at the chip level can therefore be read through the models;
+flat timing with the netlists and SPEF above remains available.
 
 Crosstalk
 ---------
@@ -75,7 +142,7 @@ cures. What the routing does that bears on it:
   the wires, but no net is shielded.
 * Long nets are buffered for slew and load; the longest new net of
   revision 1.1, the fast path enable, is buffered to each slice.
-* The hold guards (5 ps in the slice, 10 ps at the top) and the setup
+* The hold guards (5 ps in the slice, 4 ps at the top) and the setup
   slack of the final runs are margins for other causes, not a crosstalk
   allowance.
 

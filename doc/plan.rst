@@ -289,6 +289,110 @@ The slice stays below the planned size, and the plan's cell estimate is
 corrected here to about 17,500 cells per slice at synthesis and 9,200 at
 the top, instead of 20,000 and 16,000. Nothing is added to reach a size.
 
+Size as placed. The layout adds buffers to every level, so the placed
+count is well above the synthesized one. We count placed cells as sign-off
+does, without fill, decap, taps and macros, and split them by the step of
+the flow that made each cell (``make placed-cells`` and
+``make eco-placed-cells`` write ``reports/placed_cells.rpt`` for each level).
+A cell that keeps its name from synthesis is synthesis logic, or a scan flop
+or clock gate by its master. Every other cell is named by the step that
+inserted it: the clock tree (``clkbuf_*``, the top's trunk, taps and
+``clock_delay*`` cells, the macros' clock feeds), repair and port buffers
+(``rebuffer*``, ``load_slew*``, ``remap*``, ``input*``, ``output*``,
+``buf*``, and tie cells split per load), and hold buffers (``hold*``). In
+revision 1.1 the cells that the ECO took from the patched netlist form their
+own row, and the ECO's own port and hold buffers are counted in their
+categories. A cell that fits no rule stops the report. Taps and the
+physical cells (fill and decap) are listed below the placed count, and the
+32 macros are not counted. The figures come from run
+``2026-12-21-release-1.0.1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - slice 1.0
+     - top 1.0
+     - whole 1.0
+     - slice 1.1
+     - top 1.1
+     - whole 1.1
+   * - synthesis logic
+     - 10,474
+     - 4,987
+     - 46,883
+     - 10,470
+     - 4,985
+     - 46,865
+   * - scan flops and clock gates
+     - 7,820
+     - 4,190
+     - 35,470
+     - 7,820
+     - 4,190
+     - 35,470
+   * - clock tree
+     - 394
+     - 565
+     - 2,141
+     - 394
+     - 565
+     - 2,141
+   * - repair and port buffers
+     - 2,083
+     - 5,108
+     - 13,440
+     - 2,084
+     - 5,114
+     - 13,450
+   * - hold buffers
+     - 4,882
+     - 1,994
+     - 21,522
+     - 4,895
+     - 1,996
+     - 21,576
+   * - ECO patch
+     -
+     -
+     -
+     - 42
+     - 16
+     - 184
+   * - placed (sign-off's count)
+     - 25,653
+     - 16,844
+     - 119,456
+     - 25,705
+     - 16,866
+     - 119,686
+   * - taps, not counted
+     - 2,460
+     - 3,265
+     - 13,105
+     - 2,460
+     - 3,265
+     - 13,105
+   * - fill and decap, not counted
+     - 281,767
+     - 753,709
+     - 1,880,777
+     - 281,605
+     - 753,645
+     - 1,880,065
+
+The whole design is four slices and the top. Synthesis gave 18,373 cells
+for the slice and 9,335 for the top, and the layout removed 79 and 158 of
+them again. The placed count is 1.40 times the synthesized count in the
+slice and 1.80 times at the top, where repair and port buffers outnumber
+the synthesized logic and the clock trunk with its delay cells adds to the
+tree. Hold buffers are the largest addition over the whole design, 18% of
+the placed cells. Release 1.0.1 placed 530 cells fewer at the top than
+release 1.0 (17,374), most of them hold buffers that the lower hold guard
+no longer asks for (see Hold margins). The estimate as placed is therefore
+corrected to about 25,700 cells per slice and 16,800 at the top, about
+119,500 for the design, instead of the specification's 96,000.
+
 Latency: 8 cycles for a hit, from the table above.
 
 Memories: each slice has 4 x ``fakeram_256x128`` and 2 x ``fakeram_256x64``;
@@ -423,8 +527,8 @@ Hold margins
 ~~~~~~~~~~~~
 
 After detailed routing each level repairs every hold end that lies within
-a guard of missing at FF, on its own extracted parasitics. The guard is set
-by what the level's own run cannot see:
+a guard of missing at FF, on the router's own extraction and timer. The
+guard is set by what that round cannot see:
 
 .. list-table::
    :header-rows: 1
@@ -432,43 +536,52 @@ by what the level's own run cannot see:
    * - item
      - slice
      - top
-   * - sign-off's extraction against the flow's, worst end
+   * - the router's extraction and timer against the final ones, worst end
      - 0.6 ps
-     - 2 ps
-   * - flat timing against the level alone
+     - 2.8 ps
+   * - timing views against flat timing
      - 1 ps inside a slice
-     - 9.4 ps into a slice
+     - 1 ps, the bar of the boundary report
    * - room for the ECO's rerouting of neighbours
      - 3 ps
      - 0 ps
    * - guard
      - 5 ps
-     - 10 ps
+     - 4 ps
 
-The rows act on different ends: the views' optimism only on the paths
-into a slice, the extraction gap on every end. Flat timing of the final
-top reads hold into a slice at +13.3 ps at worst.
+The top's guard was 10 ps in release 1.0, when hold into a slice read 7.8
+to 9.4 ps better through the slice's views than in flat timing. The views
+were then written with the derates at 1.0, so the 5% late derate never
+reached the slice's own clock tree behind each input's hold check. They
+are now written with the level's derates, so that every check carries the
+derated tree and data of the slice, and with the delay arcs underated,
+since the top derates those itself. A bound that ignores clock latency,
+such as the reset's to its synchronizer, has its check shifted by the
+capture clock's latency inside the slice. The boundary report (``make
+top-boundary-timing`` and ``make eco-boundary-timing``) compares every
+path across each slice's edge, both directions and all four instances,
+setup at SS and hold at FF, through the views and flat, and fails where
+the views read better by more than 1 ps. In run
+``2026-12-21-release-1.0.1`` the views read setup at most 0.06 ps and hold at most 0.14 ps better than flat timing, on
+either revision; the pessimism that this costs is at most 1.12 ps of setup
+(into the top from ``u_slice0``, revision 1.1) and 0.08 ps of hold.
 
-Into a slice the top reads hold through the slice's timing view. The
-view's setup and hold checks at the slice's inputs are constraints, not
-delays, so the top's 5% late derate never reaches the slice's own clock
-tree, which flat timing derates. With about 160 ps of insertion inside a
-slice at FF this reads boundary hold 7.8 to 9.4 ps better than flat timing
-does (``make top-boundary-hold``, which gives both figures and their
-difference, in run ``2026-12-21-closure-release``). The top's guard
-therefore covers the boundary, and the ECO's own hold repair at the top
-works with the same guard. The report holds the guard as its bar: it fails
-where the views read hold better than flat timing by more than the guard,
-or where flat timing misses hold (``make eco-boundary-hold`` does the same
-for revision 1.1). Inside a slice flat
-timing and the slice's own run agree to within about 1 ps, because the top
-drives each slice's clock pin with the slew that the slice's view assumes.
+With the optimism gone the top's guard falls from 10 ps to 4 ps: the 2.8
+ps gap between the router's extraction and timer and the final ones (the
+largest over the top's hold ends, measured in a development build while
+the guard was set, not in a recorded run) and the 1 ps bar, rounded up.
+Post-route hold repair at the top now inserts 3 hold buffers instead of
+456, and the top holds 1,994 hold buffers in all instead of 2,642. The
+post-route repair no longer puts a delay cell on the bound of ``rst_n`` to
+its synchronizer (two hold buffers of earlier stages remain on it). That
+bound is still the top's worst setup path at SS, at +140.6 ps against
++61.4 ps before (sign-off), and the core's register paths have +163.4 ps
+against +143 ps (final timing). The top's worst hold at FF is +1.5 ps at
+sign-off (+10.4 ps before), on a scan input. Flat timing reads hold across
+a slice's edge at +16.3 ps at worst. The slice's layout did not change.
 
-The guards cost 592 hold buffers in each slice (34 um2, utilization 54.1%
-to 54.3%) and 456 at the top, and no setup slack at the slice. At the top
-the repair put a delay cell on ``rst_n``, whose bound to its synchronizer
-is now the worst setup path at SS (+61 ps against +143 ps on the core's
-register paths).
+The slice's guard costs 592 hold buffers in each slice (34 um2,
+utilization 54.1% to 54.3%) and no setup slack.
 
 Protocol models
 ---------------

@@ -20,7 +20,7 @@ bench-slice:
 # With one core it runs one process at a time, and a process started while a script is open has ended before
 # that script runs. No other core count is safe: from two cores on, one run of the check's bench can start while
 # another writes its script. The verdict is the same at any core count; only the time changes.
-# At one core the top's check takes about 25 minutes and sets the length of CI, because most of its equivalence
+# At one core the top's check takes about 24 minutes and sets the length of CI, because most of its equivalence
 # proofs run to the command's limit of 20 s of processor time, one after another.
 mutants-top:
 	$(SIGNOFF) run signoff/sgc_top.toml -j 1 --only mutants --out $(SIGNOFF_OUT)/top_mutants

@@ -118,3 +118,14 @@ the corner the run timed. Placement runs use ideal clocks.
      -
      -
      -
+   * - ``2026-12-21-release-1.0.1``
+     - slice, top, both revisions
+     - a recording run, then one clean ``make signoff`` (PASS, release) and
+       ``make handoff``: views with the level's derates, 4 ps top hold
+       guard, stand-alone hand-off SDC
+     - +223 slice, +141 top; +169 slice, +141 top (revision 1.1)
+     - 0
+     - +5.6 slice, +1.5 top; +5.5 slice, +5.2 top (FF)
+     - 0
+     - 0
+     - 4,638 slice, 2,676 top; 4,643 slice, 2,678 top
