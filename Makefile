@@ -114,15 +114,17 @@ SLICE      := sgc_slice
 SLICE_DIR  ?= build/$(SLICE)
 SLICE_FLOW ?= flow/slice
 
-SLICE_RTL_MAIN ?= $(sort $(wildcard rtl/sgc_slice*.sv))
-SLICE_RTL       = rtl/sgc_pkg.sv rtl/sgc_icg.sv rtl/sgc_sync.sv rtl/sgc_reset_sync.sv \
-                  rtl/sgc_sram_256x128.sv rtl/sgc_sram_256x64.sv $(SLICE_RTL_MAIN)
+# The RTL's folder: the frozen sources, or the patched copies of a later revision
+RTL_DIR        ?= rtl
+SLICE_RTL_MAIN ?= $(sort $(wildcard $(RTL_DIR)/sgc_slice*.sv))
+SLICE_RTL       = $(RTL_DIR)/sgc_pkg.sv $(RTL_DIR)/sgc_icg.sv $(RTL_DIR)/sgc_sync.sv $(RTL_DIR)/sgc_reset_sync.sv \
+                  $(RTL_DIR)/sgc_sram_256x128.sv $(RTL_DIR)/sgc_sram_256x64.sv $(SLICE_RTL_MAIN)
 SLICE_MODELS    := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 SLICE_SDC_FUNC  ?= constraints/sgc_slice.func.sdc
 SLICE_SDC_SHIFT ?= constraints/sgc_slice.shift.sdc
 
 COMMON_TCL := $(wildcard flow/common/*.tcl)
-SLICE_TCL  := $(wildcard $(SLICE_FLOW)/*.tcl)
+SLICE_TCL  ?= $(wildcard $(SLICE_FLOW)/*.tcl)
 
 $(SLICE_DIR)/%: export DESIGN = $(SLICE)
 $(SLICE_DIR)/%: export DESIGN_FLOW = $(SLICE_FLOW)

@@ -33,19 +33,26 @@ bench-eco: eco-sources
 	$(SIGNOFF) run signoff/sgc_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco_bench
 	$(SIGNOFF) run signoff/sgc_slice_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_eco_bench
 
-# The slice is judged on its placed database, the top on its synthesized netlist.
+# The slice is judged on its placed database, the top on its synthesized netlist. A speed grade names its own
+# configurations.
+SLICE_CONFIG ?= sgc_slice
+TOP_CONFIG   ?= sgc_top
+
 early: early-slice early-top
 
 early-slice: $(SLICE_DIR)/3_place.def
-	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/slice_early
+	$(SIGNOFF) run signoff/$(SLICE_CONFIG).toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/$(SLICE_CONFIG)_early
 
 early-top: $(TOP_DIR)/1_synth.v slice-abstract
-	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/top_early
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_early
 
 # CONTINUOUS INTEGRATION
 # The mutants of both levels, on one core each, run beside the other steps, which run in order. Make stops the
-# steps at the first that fails, so reaching the summary with both parts at 0 means that every step passed.
-CI_STEPS   := tools-check bench-top bench-slice bench-eco trace trace-eco slice-ci early-slice early-top
+# steps at the first that fails, so reaching the summary with both parts at 0 means that every step passed. The
+# 1 GHz grade adds its slice through placement with its checks and equivalence, and the early sign-off of both
+# its levels.
+CI_STEPS   := tools-check bench-top bench-slice bench-eco trace trace-eco slice-ci early-slice early-top \
+  grade-slice-ci grade-early-slice grade-early-top
 CI_MUTANTS := mutants-top mutants-slice
 CI_MUTANTS_LOG := $(SIGNOFF_OUT)/ci_mutants.log
 

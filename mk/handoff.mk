@@ -55,8 +55,10 @@ $$(HANDOFF_CHECK_DIR)/$(3)/$(2).shift.rpt: $(1)/handoff/$(2).shift.sdc $(1)/repo
 	cat $$@
 endef
 
-$(eval $(call handoff_sdc_rules,$(TOP_DIR),$(TOP),1.0,$(TOP_LIBS_SS),$(TOP_LIBS_FF)))
-$(eval $(call handoff_sdc_rules,$(SLICE_DIR),$(SLICE),1.0,$(LIBS_SS),$(LIBS_FF)))
+# A speed grade names its own revision.
+HANDOFF_REVISION ?= 1.0
+$(eval $(call handoff_sdc_rules,$(TOP_DIR),$(TOP),$(HANDOFF_REVISION),$(TOP_LIBS_SS),$(TOP_LIBS_FF)))
+$(eval $(call handoff_sdc_rules,$(SLICE_DIR),$(SLICE),$(HANDOFF_REVISION),$(LIBS_SS),$(LIBS_FF)))
 $(eval $(call handoff_sdc_rules,$(ECO_TOP_DIR),$(TOP),1.1,$(ECO_TOP_LIBS_SS),$(ECO_TOP_LIBS_FF)))
 $(eval $(call handoff_sdc_rules,$(ECO_SLICE_DIR),$(SLICE),1.1,$(LIBS_SS),$(LIBS_FF)))
 
@@ -87,13 +89,29 @@ HANDOFF_BASE := $(call handoff_views,$(TOP_DIR),$(TOP)) $(call handoff_views,$(S
 HANDOFF_ECO := $(call handoff_views,$(ECO_TOP_DIR),$(TOP)) $(call handoff_views,$(ECO_SLICE_DIR),$(SLICE))
 
 .PHONY: handoff
-handoff: $(HANDOFF_BASE) $(HANDOFF_ECO) $(HANDOFF_SDC_CHECKS)
+handoff: $(HANDOFF_BASE) $(HANDOFF_ECO) $(HANDOFF_SDC_CHECKS) eco-sources
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_copy,$(TOP_DIR),$(TOP),$(HANDOFF_DIR)/1.0/$(TOP))
 	$(call handoff_copy,$(SLICE_DIR),$(SLICE),$(HANDOFF_DIR)/1.0/$(SLICE))
 	$(call handoff_copy,$(ECO_TOP_DIR),$(TOP),$(HANDOFF_DIR)/1.1/$(TOP))
 	$(call handoff_copy,$(ECO_SLICE_DIR),$(SLICE),$(HANDOFF_DIR)/1.1/$(SLICE))
 	cat $(HANDOFF_SDC_CHECKS)
+	$(GRADE_MAKE) handoff-grade
 	find $(HANDOFF_DIR) -type f | sort | xargs ls -l
 
 all: handoff
+
+# HAND-OFF VIEWS OF A SPEED GRADE
+# In the grade's own make (mk/grade.mk), its two levels under their revision
+ifneq ($(GRADE),)
+HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/$(HANDOFF_REVISION)
+
+.PHONY: handoff-grade
+handoff-grade: $(call handoff_views,$(TOP_DIR),$(TOP)) $(call handoff_views,$(SLICE_DIR),$(SLICE)) \
+  $(foreach design,$(TOP) $(SLICE),$(foreach mode,func shift,$(HANDOFF_CHECK_DIR)/$(HANDOFF_REVISION)/$(design).$(mode).rpt))
+	rm -rf $(HANDOFF_GRADE_DIR)
+	$(call handoff_copy,$(TOP_DIR),$(TOP),$(HANDOFF_GRADE_DIR)/$(TOP))
+	$(call handoff_copy,$(SLICE_DIR),$(SLICE),$(HANDOFF_GRADE_DIR)/$(SLICE))
+	cat $(filter %.rpt,$^)
+
+endif

@@ -1,16 +1,21 @@
 # TOP
 TOP     := sgc_top
-TOP_DIR := build/$(TOP)
+TOP_DIR ?= build/$(TOP)
 
-TOP_PRIMITIVES := rtl/sgc_pkg.sv rtl/sgc_icg.sv rtl/sgc_sync.sv rtl/sgc_reset_sync.sv rtl/sgc_sram_256x64.sv
-TOP_RTL_MAIN   ?= $(filter-out $(TOP_PRIMITIVES) rtl/sgc_slice% rtl/sgc_sram_%,$(sort $(wildcard rtl/sgc_*.sv)))
+TOP_PRIMITIVES := $(RTL_DIR)/sgc_pkg.sv $(RTL_DIR)/sgc_icg.sv $(RTL_DIR)/sgc_sync.sv $(RTL_DIR)/sgc_reset_sync.sv \
+  $(RTL_DIR)/sgc_sram_256x64.sv
+TOP_RTL_MAIN   ?= $(filter-out $(TOP_PRIMITIVES) $(RTL_DIR)/sgc_slice% $(RTL_DIR)/sgc_sram_%,$(sort $(wildcard $(RTL_DIR)/sgc_*.sv)))
 TOP_RTL         = $(TOP_PRIMITIVES) $(TOP_RTL_MAIN)
-TOP_SDC_FUNC   := constraints/sgc_top.func.sdc
-TOP_SDC_SHIFT  := constraints/sgc_top.shift.sdc
-TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl flow/top/floorplan_settings.tcl
-TOP_PLACE_TCL     := flow/top/place.tcl flow/top/place_settings.tcl flow/top/scan.tcl
-TOP_CTS_TCL       := flow/top/cts.tcl flow/top/cts_settings.tcl flow/top/trunk.tcl
-TOP_ROUTE_TCL     := flow/top/global_route.tcl flow/top/route_settings.tcl
+TOP_SDC_FUNC   ?= constraints/sgc_top.func.sdc
+TOP_SDC_SHIFT  ?= constraints/sgc_top.shift.sdc
+# The stage scripts stand in flow/top. They source their settings from TOP_FLOW, where a speed grade keeps files
+# of the same names that read the base's settings and change some of them (TOP_FLOW_TCL).
+TOP_FLOW          ?= flow/top
+TOP_FLOW_TCL      ?=
+TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl flow/top/floorplan_settings.tcl $(TOP_FLOW_TCL)
+TOP_PLACE_TCL     := flow/top/place.tcl flow/top/place_settings.tcl flow/top/scan.tcl $(TOP_FLOW_TCL)
+TOP_CTS_TCL       := flow/top/cts.tcl flow/top/cts_settings.tcl flow/top/trunk.tcl $(TOP_FLOW_TCL)
+TOP_ROUTE_TCL     := flow/top/global_route.tcl flow/top/route_settings.tcl $(TOP_FLOW_TCL)
 
 # The slices enter as hard macros, by the abstract and the timing views of the routed slice.
 TOP_SLICE_VIEWS  ?= $(SLICE_DIR)/abstract
@@ -28,7 +33,7 @@ TOP_MACRO_LEFS   := $(MACRO_LEFS) $(TOP_SLICE_LEF)
 # keeps its own count, and each recipe hands it to the tools' environment itself.
 $(TOP_DIR)/%: override private THREADS = 4
 $(TOP_DIR)/%: export DESIGN = $(TOP)
-$(TOP_DIR)/%: export DESIGN_FLOW = flow/top
+$(TOP_DIR)/%: export DESIGN_FLOW = $(TOP_FLOW)
 $(TOP_DIR)/%: export RESULTS_DIR = $(TOP_DIR)
 $(TOP_DIR)/%: export SDC_FUNC = $(TOP_SDC_FUNC)
 $(TOP_DIR)/%: export SDC_SHIFT = $(TOP_SDC_SHIFT)
@@ -115,7 +120,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_SLICE_GDS) flow/common/gds.
 
 # Static drop of the routed top at TT, fed at its M9 straps, with each slice drawing its own reported power
 $(TOP_DIR)/reports/6_final.ir.rpt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_DIR)/reports/6_final.ir.rpt \
-  flow/common/ir_drop.tcl flow/top/power_settings.tcl
+  flow/common/ir_drop.tcl $(TOP_FLOW)/power_settings.tcl
 	LIB_FILES="$(TOP_LIBS_TT)" SLICE_POWER_REPORT=$(SLICE_DIR)/reports/6_final.power.rpt THREADS=$(THREADS) \
 	  $(PNR) $(PNR_LOG) $(TOP_DIR)/logs/6_final.ir.log flow/common/ir_drop.tcl > /dev/null
 
@@ -126,7 +131,7 @@ TOP_SIGNOFF_TIMING   ?= build/so_top_timing
 SLICE_SIGNOFF_TIMING ?= build/so_slice_timing
 
 TOP_FLAT_INPUTS = $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef \
-  $(TOP_SDC_FUNC) flow/top/flat_load.tcl flow/top/cts_settings.tcl
+  $(TOP_SDC_FUNC) flow/top/flat_load.tcl flow/top/cts_settings.tcl $(TOP_FLOW_TCL)
 
 # $(call flat_run,SCRIPT,CORNER,TABLE): one session at one corner; a miss is reported once the table is complete
 flat_run = FLAT_CORNER=$(2) LIB_FILES="$(LIBS_$(2))" FLAT_TABLE=$(3) \
@@ -189,7 +194,7 @@ VIEW_PORTS_INPUTS  = flow/top/view_ports.tcl flow/top/view_ports_read.tcl checks
 
 # $(call view_ports_run,LEVEL_DIR,SDC,LIBS,MACRO_LEFS,VIEW_LIB,CORNER,CHECK,WORK): the own session, which writes
 # the port constraints, then the view session on them, both adding rows to WORK/table.rpt
-view_ports_run = DESIGN=$(TOP) DESIGN_FLOW=flow/top RESULTS_DIR=$(8) SDC_FUNC=$(2) LIB_FILES="$(3)" FAST_LIB_FILES= \
+view_ports_run = DESIGN=$(TOP) DESIGN_FLOW=$(TOP_FLOW) RESULTS_DIR=$(8) SDC_FUNC=$(2) LIB_FILES="$(3)" FAST_LIB_FILES= \
   MACRO_LEFS="$(4)" PORTS_CORNER=$(6) PORTS_CHECK=$(7) PORTS_DB=$(1)/6_final.odb PORTS_SPEF=$(1)/6_final.spef \
   PORTS_SDC=$(8)/ports_$(6).sdc PORTS_TABLE=$(8)/table.rpt THREADS=$(THREADS) \
   $(PNR) $(PNR_LOG) $(8)/own_$(6).log flow/top/view_ports.tcl > /dev/null \

@@ -1,0 +1,2 @@
+# BASE SETTINGS
+source [file join [file dirname [info script]] .. top trunk.tcl]
