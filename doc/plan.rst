@@ -715,3 +715,149 @@ ECO stage. ``flow/eco/eco.tcl`` works on each level's routed
 
 The limits are 200 cells added or moved per slice and 50 at the top. The
 figures of each run are in its run record.
+
+Speed grade 2.0
+---------------
+
+Release 2.0 is a second speed grade of revision 1.1 with a 1.0 ns core
+clock, beside the 800 MHz block of release 1.0.1, which stays as it is.
+The grade takes revision 1.1's function (the frozen RTL with the patches
+in ``eco/``) through the whole flow from synthesis. It is the same
+design: four slices, 32 macros, ``REQ_DEPTH`` = 12, full scan and clock
+gating, in the same outline and footprint. ``mk/grade.mk`` runs the base's
+rules in a second make on the patched RTL, with the grade's constraints
+(``constraints/*_1ghz.*.sdc``) and settings (``flow/slice_1ghz`` and
+``flow/top_1ghz``, which read the base's settings and change only the
+macros' power), into ``build/1ghz``. Every stage, check and report is the
+base's own; ``make grade-TARGET`` runs any base target on the grade.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800 MHz
+     - 1 GHz
+   * - core clock at SS 0.63 V 100 C
+     - 1.25 ns
+     - 1.0 ns, with the same 40 ps setup and 10 ps hold uncertainty and 5%
+       OCV (10% on the SRAMs)
+   * - slice ports, 60/40 split
+     - 750 ps input and output delay
+     - 600 ps input and output delay
+   * - descriptor port
+     - 500 ps
+     - 400 ps (40% of the period)
+   * - verdict port
+     - 560 ps
+     - 448 ps (44.8%)
+   * - other core ports, resets, core scan
+     - 500 ps in, 560 ps out
+     - 400 ps in, 448 ps out
+   * - APB and shift
+     - 4.0 ns, 10 ns clocks
+     - unchanged
+   * - crossings, reset bounds
+     - 1.25 ns
+     - 1.0 ns, one core period
+   * - macro power for IR
+     - 4.0 and 2.5 mW
+     - 5.0 and 3.125 mW (256x128 and 256x64)
+   * - insertion, skew, IR drop per rail
+     - 600 ps, 100 ps, top 2.0% and slice 1.0%
+     - unchanged
+
+Each port keeps the same share of the period as at 800 MHz, so the
+chip's side of every path scales with the clock.
+
+Vt plan
+~~~~~~~
+
+LVT is the main flavour. The flops, the clock gates and the hold buffers
+are LVT only. SLVT may be used by the clock tree (its buffers, the top's
+trunk, taps and delay cells, and the macros' clock feeds), where it keeps
+the insertion delay near 200 ps in a slice, and by synthesis and the setup
+repair for cells on paths that miss in LVT. Every level is held to a budget
+of SLVT cells, checked on the placed and on the final netlist of each
+grade build (``make grade-vt-budget``), where a level over its budget
+stops the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget
+     - first run at 1 GHz
+     - of which clock tree
+   * - slice
+     - 10%
+     - 599 of 25,264 cells (2.4%)
+     - 430
+   * - top
+     - 15%
+     - 1,868 of 16,537 cells (11.3%)
+     - 546
+   * - whole block, 4 slices and the top
+     - 25% (specification)
+     - 4,264 of 117,593 cells (3.6%)
+     -
+
+The slice's budget leaves four times its share for closure work. The
+top's share is set by its clock trunk and the repair buffers of its port
+and slice-pin paths (1,031 SLVT repair and port buffers), so its budget
+is its share plus a third. With both budgets used up the whole block would
+stand at 10.7%, well inside the specification's 25%.
+
+What the grade changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the floorplan, the clock or the RTL. The first run of the
+present flow at 1.0 ns (run ``2026-12-21-grade-1ghz``) met setup and hold
+at both levels at global route, and through sign-off, on the present
+floorplan. The estimate from the release's figures (a slice about 27 ps
+short and the top's core about 87 ps short) took the release's path
+delays as fixed. At 1.25 ns synthesis and repair stop once a path meets;
+at 1.0 ns they map and size the same logic for the shorter period. The fixes that
+the plan held in reserve (macro positions, useful skew, RTL) were not
+needed and were not tried.
+
+Placed size by step, from the grade's own layouts (``make
+grade-placed-cells``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - slice
+     - top
+     - whole
+   * - synthesis logic
+     - 10,393
+     - 5,075
+     - 46,647
+   * - scan flops and clock gates
+     - 7,821
+     - 4,193
+     - 35,477
+   * - clock tree
+     - 442
+     - 562
+     - 2,330
+   * - repair and port buffers
+     - 2,100
+     - 5,186
+     - 13,586
+   * - hold buffers
+     - 4,508
+     - 1,521
+     - 19,553
+   * - placed (sign-off's count)
+     - 25,264
+     - 16,537
+     - 117,593
+
+Synthesis gave 18,480 cells for the slice and 9,682 for the top. The grade
+places 441 cells fewer per slice and 329 fewer at the top than revision
+1.1 at 800 MHz, mainly fewer hold buffers.
