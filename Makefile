@@ -234,10 +234,12 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/gds.py checks/gds
 	tail -n 1 $(SLICE_DIR)/logs/6_final.gds.log
 	python3 checks/gds_structures.py $@ || { rm -f $@; exit 1; }
 
-# Floorplan and scan targets
+# Floorplan and scan targets. A speed grade's settings read the base's, so it names the base's files first.
+SLICE_CHECK_SETTINGS ?= $(SLICE_FLOW)/floorplan_settings.tcl $(SLICE_FLOW)/place_settings.tcl
+
 $(SLICE_DIR)/reports/check_floorplan.rpt: $(SLICE_DIR)/3_place.def flow/check_floorplan.py $(SLICE_TCL)
 	python3 flow/check_floorplan.py --def $< --lefs $(CELL_LEFS) $(MACRO_LEFS) --placed-utilization-min 0.515 \
-	  --settings $(SLICE_FLOW)/floorplan_settings.tcl $(SLICE_FLOW)/place_settings.tcl > $@.tmp || { cat $@.tmp; exit 1; }
+	  --settings $(SLICE_CHECK_SETTINGS) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 

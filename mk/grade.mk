@@ -11,6 +11,7 @@ GRADE_TOP   := $(GRADE_DIR)/$(TOP)
 GRADE_VARS = GRADE=$(GRADE) RTL_DIR=$(ECO_SRC)/rtl \
   SLICE_DIR=$(GRADE_SLICE) SLICE_FLOW=flow/slice_$(GRADE) \
   SLICE_TCL="$(filter-out %/path_causes.tcl,$(wildcard flow/slice_$(GRADE)/*.tcl flow/slice/*.tcl))" \
+  SLICE_CHECK_SETTINGS="$(foreach flow,slice slice_$(GRADE),flow/$(flow)/floorplan_settings.tcl flow/$(flow)/place_settings.tcl)" \
   SLICE_SDC_FUNC=constraints/sgc_slice_$(GRADE).func.sdc SLICE_SDC_SHIFT=constraints/sgc_slice.shift.sdc \
   TOP_DIR=$(GRADE_TOP) TOP_FLOW=flow/top_$(GRADE) TOP_FLOW_TCL="$(filter-out %/path_causes.tcl,$(wildcard flow/top_$(GRADE)/*.tcl))" \
   TOP_SDC_FUNC=constraints/sgc_top_$(GRADE).func.sdc TOP_SDC_SHIFT=constraints/sgc_top_$(GRADE).shift.sdc \
