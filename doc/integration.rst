@@ -10,7 +10,8 @@ what chip integration needs beyond the Inula-SGC interface specification.
 Two revisions are delivered. Revision 1.0 is the block as frozen.
 Revision 1.1 adds the pending fast path (see Revision 1.1 below) as a
 functional ECO on the routed layouts of revision 1.0, with the same
-outline, pins, pin order, macros and clock tree.
+outline, pins, pin order, macros and clock tree. Release 2.0 adds a 1 GHz
+speed grade of revision 1.1 in the same footprint (see Speed grade 2.0).
 
 Views
 -----
@@ -266,3 +267,50 @@ on it, read it back (revision 1.0 returns 0) and write 0 again.
 The enable is synchronized to ``clk`` at the top and registered again at
 each slice's input. The new crossing is constrained like the other
 ``pclk`` to ``clk`` levels, in revision 1.1's ``sgc_top.func.sdc``.
+
+Speed grade 2.0
+---------------
+
+Release 2.0 delivers revision 1.1 at a 1.0 ns core clock as a second
+speed grade, laid out anew from synthesis. ``make handoff`` collects its
+views in ``build/handoff/2.0``, in the same files as the other revisions.
+The grade drops into the chip floorplan of the 800 MHz block:
+
+* The top's die (570.024 x 228.69 um), its 324 pins with their names,
+  directions, layers (M4 and M5, supplies on M9), shapes and positions, and
+  the clock pin (M4, 2.64 um from the south-west corner) equal release
+  1.0.1's. ``make grade-footprint`` compares the grade's DEF with the
+  released top's, and sign-off's ``frozen`` check compares ports, pins, pin
+  order and outline.
+* The routing layers, the supply straps on M8 and M9 and the four slices
+  with the node memory inside the top are as in release 1.0.1. The slice
+  keeps its outline and pins.
+* The functions and registers are revision 1.1's, so software is as in
+  Revision 1.1 above.
+
+Constraints. ``clk`` is 1.0 ns. The core port budgets scale with the
+period: 400 ps for the descriptor port, the resets and the core scan
+inputs, 448 ps for the verdict port and the core scan outputs. The APB
+port, ``pclk`` and shift keep their budgets, and every ``pclk`` to
+``clk`` crossing and each reset's bound to its synchronizer is bounded by
+one core period, 1.0 ns. The hand-off SDCs hold these values.
+
+Timing. The top meets setup at SS with +15.3 ps at sign-off, on the bound
+of ``rst_n`` to its synchronizer, and +59.7 ps on its core register paths
+(the final layout in the router's timer); hold at FF with +4.3 ps. Flat timing across the hierarchy
+reads +5.8 ps of setup on that same bound, since the port budget counts
+from the mean clock arrival of every register, the slices' included, and
++4.3 ps of hold. The slice meets setup with +126.9 ps and hold with +4.3
+ps. The slices' views read the boundary at most 0.13 ps (setup) and 0.19 ps
+(hold) better than flat timing.
+
+Power. At the bench's workload at TT the grade draws about 237 mW (the
+SRAMs' stated power is 5 mW for each 256x128 and 3.125 mW for each 256x64
+macro at 1 GHz), against 191 mW at 800 MHz. Its static drop is about 1.39%
+at the top and 0.80% inside a slice. These figures rest on the SRAMs'
+typical-only views and stated power, so they are estimates.
+
+The locked testbench fails its own stimulus checks in one test at 1.0 ns
+(``tb/pending``), so the grade's sign-off is open in the bench, coverage,
+mutants and gate-level simulation items that run that test. No check of
+the design fails in them.

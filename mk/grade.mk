@@ -33,7 +33,6 @@ grade-%: eco-sources
 GRADE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 
 .PHONY: signoff-slice-$(GRADE) signoff-top-$(GRADE) signoff-$(GRADE)-scripts
-signoff: signoff-$(GRADE)-scripts
 
 signoff-slice-$(GRADE): eco-sources
 	$(GRADE_MAKE) slice-final slice-gds slice-abstract slice-picture
@@ -45,7 +44,7 @@ signoff-top-$(GRADE): signoff-slice-$(GRADE) $(TOP_DIR)/6_final.def
 
 signoff-$(GRADE)-scripts: signoff-top-$(GRADE)
 	$(GRADE_MAKE) own-checks vt-budget footprint top-flat-timing top-flat-clock top-boundary-timing top-view-ports \
-	  placed-cells selftest-footprint \
+	  placed-cells selftest-footprint selftest-vt-budget \
 	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top_$(GRADE) SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice_$(GRADE)
 
 # The grade's own targets, defined only in the second make
@@ -76,6 +75,14 @@ slice-ci: vt-budget-slice-placed
 top-ci: vt-budget-top-placed
 slice-final: vt-budget-slice-final
 top-final: vt-budget-top-final
+
+# The top's final netlist with every other cell in SLVT must fail its budget.
+.PHONY: selftest-vt-budget
+selftest-vt-budget: $(TOP_DIR)/6_final.v
+	@mkdir -p $(SELFTEST_DIR)/vt_budget
+	python3 checks/faults.py more-slvt $< $(SELFTEST_DIR)/vt_budget/$(TOP).v
+	$(call expect_failure,vt_budget,python3 checks/vt_mix.py --max-slvt $(TOP_SLVT_BUDGET) \
+	  --netlists $(SELFTEST_DIR)/vt_budget/$(TOP).v,SLVT cells exceed)
 
 vt-budget:
 	@mkdir -p $(CHECKS_REPORTS)

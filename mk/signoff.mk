@@ -2,14 +2,14 @@
 # Every level from a clean checkout to GDS, then the sign-off command on each level, slice first because the
 # top's level check reads the slice's run, and then the project's own scripts on the final databases, each
 # also run once on a broken copy of its input, where it must fail. The base revision comes first, then the
-# ECO on its routed databases.
+# ECO on its routed databases, and last the 1 GHz grade (mk/grade.mk).
 .PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-slice-eco signoff-top-eco signoff-eco-scripts \
   placed-cells eco-placed-cells
 
 # Flags for every whole run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-scripts signoff-eco-scripts
+signoff: signoff-scripts signoff-eco-scripts signoff-1ghz-scripts
 
 signoff-slice: slice-final slice-gds slice-abstract slice-picture
 	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

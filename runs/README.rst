@@ -129,3 +129,14 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - 0
      - 4,638 slice, 2,676 top; 4,643 slice, 2,678 top
+   * - ``2026-12-21-grade-1ghz``
+     - slice, top, 1 GHz grade
+     - the present flow at 1.0 ns: placement and global route met, so
+       routed unchanged; GDS and whole sign-off of both levels (open in the
+       bench's rows)
+     - +127 slice, +15 top (at 1.0 ns)
+     - 0
+     - +4.3 slice, +4.3 top (FF)
+     - 0
+     - 0
+     - 4,606 slice, 2,677 top

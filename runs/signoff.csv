@@ -14,6 +14,21 @@ sgc_slice,setup_slack_ns,0.223031
 sgc_slice,synth_cells,18373
 sgc_slice,timed_endpoints,33064
 sgc_slice,wire_length_um,252965
+sgc_slice_1ghz,bench_hit_latency_max_cycles,8
+sgc_slice_1ghz,bench_hit_lookups_per_kcycle,1000
+sgc_slice_1ghz,bench_walk_interval_cycles,14
+sgc_slice_1ghz,cell_area_um2,4605.53
+sgc_slice_1ghz,core_area_um2,21608.6
+sgc_slice_1ghz,die_area_um2,22393.4
+sgc_slice_1ghz,excepted_endpoints,0
+sgc_slice_1ghz,exceptions,2
+sgc_slice_1ghz,hold_slack_ns,0.004347
+sgc_slice_1ghz,period_ns,1
+sgc_slice_1ghz,power_mw,46.6415
+sgc_slice_1ghz,setup_slack_ns,0.126947
+sgc_slice_1ghz,synth_cells,18480
+sgc_slice_1ghz,timed_endpoints,33068
+sgc_slice_1ghz,wire_length_um,255261
 sgc_slice_eco,bench_hit_latency_max_cycles,8
 sgc_slice_eco,bench_hit_lookups_per_kcycle,1000
 sgc_slice_eco,bench_walk_interval_cycles,14
@@ -46,6 +61,22 @@ sgc_top,setup_slack_ns,0.140622
 sgc_top,synth_cells,9335
 sgc_top,timed_endpoints,19924
 sgc_top,wire_length_um,572100
+sgc_top_1ghz,bench_hit_latency_max_cycles,8
+sgc_top_1ghz,bench_hit_lookups_per_kcycle,1000
+sgc_top_1ghz,bench_walk_interval_cycles,14
+sgc_top_1ghz,cell_area_um2,2676.9
+sgc_top_1ghz,core_area_um2,126927
+sgc_top_1ghz,die_area_um2,130359
+sgc_top_1ghz,excepted_endpoints,902
+sgc_top_1ghz,exceptions,20
+sgc_top_1ghz,hold_slack_ns,0.004328
+sgc_top_1ghz,max_delays_ns,1
+sgc_top_1ghz,period_ns,1
+sgc_top_1ghz,power_mw,237.009
+sgc_top_1ghz,setup_slack_ns,0.01533
+sgc_top_1ghz,synth_cells,9682
+sgc_top_1ghz,timed_endpoints,19944
+sgc_top_1ghz,wire_length_um,568275
 sgc_top_eco,bench_hit_latency_max_cycles,8
 sgc_top_eco,bench_hit_lookups_per_kcycle,1000
 sgc_top_eco,bench_walk_interval_cycles,14
