@@ -275,8 +275,10 @@ Not done
 
 * No floorplan, clock (useful skew), Vt or RTL change was tried, since none
   was needed.
-* The runs of this record wrote no ``runs/signoff.csv`` rows; the grade's
-  figures were then recorded by runs of their own with ``--record``.
-* The ``levels`` check of the top failed in the first top run because the
-  slice's report then said FAIL (its record check); it is judged again in
-  the release run.
+* The runs of this record wrote no ``runs/signoff.csv`` rows, so their
+  ``record`` check failed; the grade's figures were then recorded by a run
+  of each level with ``--record`` (commit ``ec05dd5``), which gave
+  ``SIGNOFF OPEN`` at both levels, open only in the bench's rows.
+* The top's ``levels`` check follows the slice's verdict: it failed in the
+  first top run, while the slice's report said FAIL on its record, and is
+  open once the slice is open ("listed at the block's level").

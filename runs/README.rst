@@ -140,3 +140,14 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - 0
      - 4,606 slice, 2,677 top
+   * - ``2026-12-21-release-2.0``
+     - slice, top, three revisions
+     - recording runs of the grade, then one clean ``make signoff`` (PASS
+       with ``--release`` for the four of release 1.0.1, OPEN in the
+       bench's rows for the grade) and ``make handoff``
+     - as recorded; grade +127 slice, +15 top
+     - 0
+     - as recorded; grade +4.3 slice, +4.3 top (FF)
+     - 0
+     - 0
+     - as recorded; grade 4,606 slice, 2,677 top
