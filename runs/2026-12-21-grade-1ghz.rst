@@ -28,7 +28,7 @@ databases.
 Where it started
 ----------------
 
-The issue's estimate (a slice about 27 ps short and the top's core about
+An estimate from the release's figures (a slice about 27 ps short and the top's core about
 87 ps short) scaled the release's slack to the shorter period. Synthesis
 and repair at 1.0 ns map and size for the shorter period, and the first
 placement already had slack. Worst setup endpoints at SS by cause, at
