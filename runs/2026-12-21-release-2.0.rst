@@ -173,12 +173,13 @@ modes' SDCs.
 CI
 --
 
-``.ci/run`` on clean clones with ``HOME=/nonexistent``, beside layout
-runs on the same machine: 1,021 s at ``ec05dd5`` (``ci: 14 passed, 0
-failed``) and 1,318 s at ``948f08c``. The top's mutants check on one core
-took 1,016 s and 1,312 s of that; the other steps, the grade's slice
-through placement and the grade's early sign-off of both levels among
-them, ended within about 9 minutes.
+``.ci/run`` on clean clones with ``HOME=/nonexistent``: 960 s at
+``7796d03`` on an otherwise idle machine (``ci: 14 passed, 0 failed``),
+and 1,021 s at ``ec05dd5`` and 1,318 s at ``948f08c`` beside layout runs on
+the same machine. The top's mutants check on one core took 957 s, 1,016 s
+and 1,312 s of that; the other steps, the grade's slice through placement
+and the grade's early sign-off of both levels among them, ended within
+about 7 to 9 minutes.
 
 Not done
 --------
