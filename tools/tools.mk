@@ -36,6 +36,12 @@ tools-check:
 # $(call SIM_RUN,FILELIST,TOP): compile and run one bench from a file list
 SIM_RUN = poppy sim -f $(1) --top $(2)
 
+# $(call SIM_BENCH,BUILD_DIR,TOP,FILES): compile a bench to BUILD_DIR/bench with the options that sign-off's
+# simulation takes
+SIM_BENCH = poppy verilate --binary -j 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $(1) --top-module $(2) \
+  -o bench $(3)
+
 # $(call SIM_NETLIST_RUN,FILELIST,TOP): compile and run one bench on a gate-level netlist, from X, with the
 # cells' specify blocks off
 SIM_NETLIST_RUN = poppy sim -nospecify -f $(1) --top $(2)
