@@ -7,6 +7,8 @@ ECO_SRC       := $(ECO_DIR)/src
 ECO_SLICE_DIR := $(ECO_DIR)/$(SLICE)
 ECO_TOP_DIR   := $(ECO_DIR)/$(TOP)
 ECO_PATCHES   := $(wildcard eco/*.patch)
+# The stages of the layouts read the RTL and constraint patches; the bench's patch reaches only the simulations.
+ECO_LAYOUT_PATCHES := $(filter-out eco/tb.patch,$(ECO_PATCHES))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
@@ -20,6 +22,20 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv constra
 
 ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
 ECO_TOP_RTL   = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_BENCH_RTL = $(ECO_SLICE_RTL) $(filter-out $(ECO_SLICE_RTL),$(ECO_TOP_RTL))
+
+# STIMULUS CHECKS OF THE PATCHED BENCH
+# Each case in tests/cases breaks one part of the stimulus of fast_path_resets, whose own stimulus check must then
+# fail at both clk periods, and the unchanged bench must pass. A case that breaks nothing must fail the runner.
+BENCH_STIMULUS = python3 checks/bench_stimulus.py --tb $(ECO_SRC)/tb --cases tests/cases --rtl $(ECO_BENCH_RTL) \
+  --models $(wildcard tb/macros/*.sv tb/cells/*.sv) --jobs $(THREADS) --build '$(call SIM_BENCH,{dir},sgc_tb,{files})'
+
+.PHONY: selftest-bench-stimulus
+selftest-bench-stimulus: $(ECO_SRC)/applied
+	@mkdir -p $(SELFTEST_DIR)
+	$(BENCH_STIMULUS) --work $(SELFTEST_DIR)/stimulus
+	$(call expect_failure,bench_stimulus,$(BENCH_STIMULUS) --pattern 'harmless_*.patch' \
+	  --work $(SELFTEST_DIR)/stimulus_harmless,the broken stimulus passed)
 ECO_TOP_SDC_FUNC  := $(ECO_SRC)/constraints/sgc_top.func.sdc
 ECO_TOP_SDC_SHIFT := $(ECO_SRC)/constraints/sgc_top.shift.sdc
 # The patched constraints come with the patched sources.
@@ -58,7 +74,7 @@ $(ECO_SLICE_DIR)/%: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 $(ECO_SLICE_DIR)/%: export FAST_LIB_FILES = $(LIBS_FF)
 $(ECO_SLICE_DIR)/%: ECO_SCAN_INSERT = --insert clk='scan_in[0]'
 
-$(eval $(call content_sum,$(ECO_SLICE_DIR)/sums/1_synth,$(ECO_PATCHES) $(SLICE_RTL) $(SLICE_SDC_FUNC) tools/synth.tcl,$(ECO_SLICE_RTL) $(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
+$(eval $(call content_sum,$(ECO_SLICE_DIR)/sums/1_synth,$(ECO_LAYOUT_PATCHES) $(SLICE_RTL) $(SLICE_SDC_FUNC) tools/synth.tcl,$(ECO_SLICE_RTL) $(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
 
 $(ECO_SLICE_DIR)/1_synth.v: $(ECO_SLICE_DIR)/sums/1_synth $(ECO_SRC)/applied | tools-check
 	$(call eco_synth,$(ECO_SLICE_DIR),$(SLICE),$(ECO_SLICE_RTL),$(LIBS_SS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLICE_SDC_FUNC))
@@ -109,12 +125,12 @@ $(ECO_TOP_DIR)/%: export FAST_LIB_FILES = $(ECO_TOP_LIBS_FF)
 $(ECO_TOP_DIR)/%: export MACRO_LEFS := $(ECO_TOP_MACRO_LEFS)
 $(ECO_TOP_DIR)/%: ECO_SCAN_INSERT = --insert clk='scan_in[16]' --insert pclk='scan_in[19]'
 
-$(eval $(call content_sum,$(ECO_TOP_DIR)/sums/1_synth,$(ECO_PATCHES) $(TOP_RTL) $(TOP_SDC_FUNC) $(ECO_SLICE_VIEWS) tools/synth.tcl,$(ECO_TOP_SDC_FUNC) $(ECO_TOP_RTL) $(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
+$(eval $(call content_sum,$(ECO_TOP_DIR)/sums/1_synth,$(ECO_LAYOUT_PATCHES) $(TOP_RTL) $(TOP_SDC_FUNC) $(ECO_SLICE_VIEWS) tools/synth.tcl,$(ECO_TOP_SDC_FUNC) $(ECO_TOP_RTL) $(LIBS_SS) $(DONT_USE_CELLS) $(SYNTH_VERSION)))
 
 $(ECO_TOP_DIR)/1_synth.v: $(ECO_TOP_DIR)/sums/1_synth $(ECO_SRC)/applied | tools-check
 	$(call eco_synth,$(ECO_TOP_DIR),$(TOP),$(ECO_TOP_RTL),$(ECO_TOP_LIBS_SS),$(TECH_LEF) $(CELL_LEFS) $(ECO_TOP_MACRO_LEFS),$(ECO_TOP_SDC_FUNC))
 
-$(eval $(call content_sum,$(ECO_TOP_DIR)/sums/6_final,$(ECO_TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.odb $(ECO_SLICE_VIEWS) $(ECO_PATCHES) $(TOP_SDC_FUNC) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL) $(ECO_STAGE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+$(eval $(call content_sum,$(ECO_TOP_DIR)/sums/6_final,$(ECO_TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.odb $(ECO_SLICE_VIEWS) $(ECO_LAYOUT_PATCHES) $(TOP_SDC_FUNC) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL) $(ECO_STAGE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
 
 $(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/sums/6_final | tools-check
 	@mkdir -p $(@D)/logs $(@D)/reports

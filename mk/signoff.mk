@@ -31,7 +31,8 @@ signoff-top-eco: signoff-slice-eco eco-top eco-top-gds
 	$(SIGNOFF) run signoff/sgc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco-scripts: signoff-top-eco
-	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-timing eco-top-view-ports eco-placed-cells
+	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-timing eco-top-view-ports eco-placed-cells \
+	  selftest-bench-stimulus
 
 # PLACED CELLS
 # Each level's placed cells by the step that made them, counted as sign-off counts them; the top's report adds
