@@ -498,6 +498,33 @@ that 20 ps remain for the late derate. The routed design (run
      - 100 ps
      - 64 ps
 
+Scan chains
+-----------
+
+Each slice has four chains and the top four more (16 to 18 on ``clk``,
+19 on ``pclk``). They are stitched by location after a placement for
+wirelength only, and every repair of the placement stage runs after that.
+A flop's ``QN`` net that feeds the next scan input can also carry
+functional loads, so repair can put buffers and inverters between a flop
+and the next one in its chain. The placement stage then follows every
+chain from its scan input port to its scan output port, through repeaters
+of any depth, and stops on a chain that ends short.
+
+At placement seed 2 the first timing repair of the top hung the scan input
+of ``u_core_regs.host_data_held[5]`` at the far end of a tree of 34
+repeaters (8 buffers, 26 inverters) that runs about 500 um east and back
+from its flop and ``u_core_regs.host_node_held[1]``, both near x = 44 um.
+The chain was whole, with an even count of inverters, and the shift check
+passed it. The stage's check walked only 32 repeaters deep and stopped the
+stage, so it now walks each tree with no depth limit, visiting every net
+once, as does the record of chains that the ECO stage writes. The check
+only reads the database, so the layouts of the release's seed are
+unchanged. The detour itself is left as repair makes it: it meets setup
+and hold in both modes, and keeping a scan input off a functional tree
+would change the released layouts. ``make selftest-scan-check`` hangs a
+scan input 40 buffers down its net, which the check must follow, and takes
+one off its net, which it must report.
+
 Budgets
 -------
 

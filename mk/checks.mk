@@ -83,11 +83,11 @@ define expect_failure
 	@echo "$(1): fails as expected: $$(grep -m 1 -e '$(3)' $(SELFTEST_DIR)/$(1).log)"
 endef
 
-.PHONY: checks-selftest selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
+.PHONY: checks-selftest selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
         selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
   selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 
-checks-selftest: selftest-scan-cut selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
+checks-selftest: selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
   selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
   selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 
@@ -95,6 +95,16 @@ selftest-scan-cut:
 	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
 	$(call expect_failure,scan_cut,$(SCAN_SHIFT) --netlist $(SELFTEST_DIR)/scan_cut/$(SLICE).v --top $(SLICE) \
 	  --clocks clk --work $(SELFTEST_DIR)/scan_cut,is cut after [0-9]* flops)
+
+# The placement stage's chain check must follow a scan input 40 repeaters down a net, and must report one taken off.
+selftest-scan-check: $(TOP_DIR)/3_place.odb
+	@mkdir -p $(SELFTEST_DIR)
+	SCAN_CHECK_DB=$< SCAN_CHECK_CASE=deep $(PNR) $(PNR_LOG) $(SELFTEST_DIR)/scan_check_deep.log \
+	  checks/scan_check_cases.tcl > /dev/null
+	@grep -q 'chain scan_in\[16\] -> scan_out\[16\] has' $(SELFTEST_DIR)/scan_check_deep.log
+	@echo "scan_check: follows a scan input 40 buffers down its net"
+	$(call expect_failure,scan_check,SCAN_CHECK_DB=$< SCAN_CHECK_CASE=cut \
+	  $(PNR) checks/scan_check_cases.tcl,the chain of scan_in.16. stops after 2 flops)
 
 # An unswitched scan enable leaves the chain intact in structure, so only the simulation can find it.
 selftest-scan-enable:

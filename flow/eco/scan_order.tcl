@@ -15,25 +15,30 @@ proc eco_repeater_output {inst} {
   expr {$inputs == 1 && $output ne "" && $output ne "NULL" ? $output : ""}
 }
 
-# The scan inputs and output ports that a net reaches, directly or through the repeaters that repair put in.
-proc eco_scan_loads {net {depth 0}} {
+# The scan inputs and output ports that a net reaches, directly or through the repeaters that repair put in,
+# at any depth.
+proc eco_scan_loads {net} {
   set loads {}
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getName] eq "SI"} {
-      lappend loads [list flop [$term getInst]]
+  set nets [list $net]
+  set seen [dict create $net 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SI"} {
+        lappend loads [list flop [$term getInst]]
+      }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads [list port [$bterm getName]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
     }
-  }
-  if {$depth < 32} {
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set output [eco_repeater_output [$term getInst]]
-      if {$output ne ""} {
-        lappend loads {*}[eco_scan_loads $output [expr {$depth + 1}]]
+      if {$output ne "" && ![dict exists $seen $output]} {
+        dict set seen $output 1
+        lappend nets $output
       }
     }
   }

@@ -64,21 +64,30 @@ proc scan_repeater_output {inst} {
   expr {$inputs == 1 && $output ne "" && $output ne "NULL" ? $output : ""}
 }
 
-# The flop whose scan input a net reaches, directly or through buffers and inverters that repair put in; "" if none.
-proc scan_next_flop {net {depth 0}} {
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getName] eq "SI"} {
-      return [$term getInst]
+# The nets that a net reaches through buffers and inverters that repair put in, the net itself first. The walk
+# has no depth limit, since repair can hang a scan input dozens of repeaters down a functional net's tree.
+proc scan_repeater_nets {net} {
+  set nets [list $net]
+  set seen [dict create $net 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      if {![$term isInputSignal]} continue
+      set output [scan_repeater_output [$term getInst]]
+      if {$output ne "" && ![dict exists $seen $output]} {
+        dict set seen $output 1
+        lappend nets $output
+      }
     }
   }
-  if {$depth < 32} {
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {[$term isInputSignal] && [scan_repeater_output $inst] ne ""} {
-        set found [scan_next_flop [scan_repeater_output $inst] [expr {$depth + 1}]]
-        if {$found ne ""} {
-          return $found
-        }
+  return $nets
+}
+
+# The flop whose scan input a net reaches, directly or through buffers and inverters that repair put in; "" if none.
+proc scan_next_flop {net} {
+  foreach reached [scan_repeater_nets $net] {
+    foreach term [$reached getITerms] {
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return [$term getInst]
       }
     }
   }
@@ -86,19 +95,11 @@ proc scan_next_flop {net {depth 0}} {
 }
 
 # 1 if a net reaches the output port, directly or through buffers and inverters that repair put in.
-proc scan_reaches_port {net port {depth 0}} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      return 1
-    }
-  }
-  if {$depth < 32} {
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {[$term isInputSignal] && [scan_repeater_output $inst] ne ""} {
-        if {[scan_reaches_port [scan_repeater_output $inst] $port [expr {$depth + 1}]]} {
-          return 1
-        }
+proc scan_reaches_port {net port} {
+  foreach reached [scan_repeater_nets $net] {
+    foreach bterm [$reached getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
       }
     }
   }
