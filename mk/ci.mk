@@ -4,7 +4,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT := build/signoff_runs
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench bench-slice bench-top mutants-top mutants-slice bench-eco early early-slice early-top ci
+.PHONY: bench bench-slice bench-top mutants-top mutants-slice bench-eco bench-grade early early-slice early-top ci
 
 bench: bench-top bench-slice mutants-top mutants-slice
 
@@ -33,6 +33,11 @@ bench-eco: eco-sources
 	$(SIGNOFF) run signoff/sgc_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco_bench
 	$(SIGNOFF) run signoff/sgc_slice_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_eco_bench
 
+# The 1 GHz grade: the same bench at its 1.0 ns core clock.
+bench-grade: eco-sources
+	$(SIGNOFF) run signoff/sgc_top_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_1ghz_bench
+	$(SIGNOFF) run signoff/sgc_slice_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_1ghz_bench
+
 # The slice is judged on its placed database, the top on its synthesized netlist. A speed grade names its own
 # configurations.
 SLICE_CONFIG ?= sgc_slice
@@ -49,10 +54,10 @@ early-top: $(TOP_DIR)/1_synth.v slice-abstract
 # CONTINUOUS INTEGRATION
 # The mutants of both levels, on one core each, run beside the other steps, which run in order. Make stops the
 # steps at the first that fails, so reaching the summary with both parts at 0 means that every step passed. The
-# 1 GHz grade adds its slice through placement with its checks and equivalence, and the early sign-off of both
-# its levels.
-CI_STEPS   := tools-check bench-top bench-slice bench-eco trace trace-eco slice-ci early-slice early-top \
-  grade-slice-ci grade-early-slice grade-early-top
+# 1 GHz grade adds its bench, its slice through placement with its checks and equivalence, and the early
+# sign-off of both its levels.
+CI_STEPS   := tools-check bench-top bench-slice bench-eco bench-grade selftest-bench-stimulus trace trace-eco \
+  slice-ci early-slice early-top grade-slice-ci grade-early-slice grade-early-top
 CI_MUTANTS := mutants-top mutants-slice
 CI_MUTANTS_LOG := $(SIGNOFF_OUT)/ci_mutants.log
 

@@ -26,21 +26,17 @@ grade-%: eco-sources
 	$(GRADE_MAKE) $*
 
 # WHOLE SIGN-OFF OF THE GRADE
-# After the release's four configurations, each level of the grade, then the project's own scripts on the
-# grade. The top's footprint is judged against the released top, which the release part builds. The locked
-# bench fails its own stimulus checks in one test at 1.0 ns (tb/pending), so the grade is run without --release,
-# whose bar allows nothing open, and its verdict is OPEN until those rows close.
-GRADE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-
+# After the release's four configurations, each level of the grade with the same flags, then the project's own
+# scripts on the grade. The top's footprint is judged against the released top, which the release part builds.
 .PHONY: signoff-slice-$(GRADE) signoff-top-$(GRADE) signoff-$(GRADE)-scripts
 
 signoff-slice-$(GRADE): eco-sources
 	$(GRADE_MAKE) slice-final slice-gds slice-abstract slice-picture
-	$(SIGNOFF) run signoff/sgc_slice_$(GRADE).toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sgc_slice_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-$(GRADE): signoff-slice-$(GRADE) $(TOP_DIR)/6_final.def
 	$(GRADE_MAKE) top-final top-gds top-picture
-	$(SIGNOFF) run signoff/sgc_top_$(GRADE).toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sgc_top_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-$(GRADE)-scripts: signoff-top-$(GRADE)
 	$(GRADE_MAKE) own-checks vt-budget footprint top-flat-timing top-flat-clock top-boundary-timing top-view-ports \
