@@ -310,7 +310,6 @@ macro at 1 GHz), against 191 mW at 800 MHz. Its static drop is about 1.39%
 at the top and 0.80% inside a slice. These figures rest on the SRAMs'
 typical-only views and stated power, so they are estimates.
 
-The locked testbench fails its own stimulus checks in one test at 1.0 ns
-(``tb/pending``), so the grade's sign-off is open in the bench, coverage,
-mutants and gate-level simulation items that run that test. No check of
-the design fails in them.
+Verification. The grade runs revision 1.1's testbench at 1.0 ns, with
+every test as at 800 MHz. Its bench, coverage, gate-level simulation and
+mutants pass, and the grade is signed off from release 2.0.1.

@@ -151,3 +151,14 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - 0
      - as recorded; grade 4,606 slice, 2,677 top
+   * - ``2026-12-22-release-2.0.1``
+     - slice, top, three revisions
+     - the revision 1.1 bench timed from its clocks, the top's chain check
+       without a depth limit, then one clean ``make signoff`` (PASS with
+       ``--release`` for all six) and ``make handoff``
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - as recorded

@@ -1,0 +1,104 @@
+Release notes
+=============
+
+Every release is one ``make signoff`` from a fresh clone with an empty
+``build/`` and ``SIGNOFF_FLAGS=--release``, then ``make handoff`` in the
+same build. Its figures come from the commit named below, and its run
+record in ``runs/`` holds the verdict lines and what failed or went
+unchecked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - figures from
+     - run record
+     - configurations signed off
+   * - 2.0.1
+     - ``7e4718d``
+     - ``2026-12-22-release-2.0.1``
+     - all six
+   * - 2.0
+     - ``ec05dd5``
+     - ``2026-12-21-release-2.0``
+     - the four of 1.0.1; the grade open
+   * - 1.0.1
+     - ``0bbc613``
+     - ``2026-12-21-release-1.0.1``
+     - ``sgc_slice``, ``sgc_top``, ``sgc_slice_eco``, ``sgc_top_eco``
+   * - 1.0
+     - ``b5e36ff``
+     - ``2026-12-21-release``
+     - the same four
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 signs off the 1 GHz grade. Nothing in the RTL, the
+constraints or the layouts changes, and the six routed DEFs are
+byte-identical to release 2.0's.
+
+* The test ``fast_path_resets`` of revision 1.1's testbench
+  (``eco/tb.patch``) counted core cycles against APB accesses, so at a
+  1.0 ns core clock its core reset ended before its accesses to ``CTRL``
+  and no qualified descriptor fell in the window of the APB reset's
+  change. A change of ``CTRL`` is now scheduled from the ``pclk`` edge that
+  it falls on, with the stale hits that make the stream's ways pending sent
+  22 core cycles ahead of it and the stream run until 100 cycles after it,
+  and the core reset is held until its accesses have ended. The test
+  ``fast_path``'s change of the bit in mid-traffic had the same kind of
+  schedule and is timed the same way. The window check also needs
+  qualified descriptors before and after each change.
+* With that, the grade's bench, coverage, gate-level simulation and
+  mutants pass at 1.0 ns, its rows in the testbench's pending list are
+  gone, and the grade runs with ``SIGNOFF_FLAGS`` like the release.
+* Each stimulus check of ``fast_path_resets`` fails on a broken case in
+  ``tests/cases`` (``make selftest-bench-stimulus``).
+* The top's placement check and the ECO's chain record follow a scan
+  chain through repeater trees of any depth. At placement seed 2 the first
+  timing repair hangs one scan input 34 repeaters down a functional net,
+  and the old walk of 32 stopped the stage on a whole chain
+  (implementation plan, section Scan chains).
+* Revision 1.1 at 800 MHz runs the new bench with its figures unchanged:
+  coverage, mutants and the bench's throughput and latency figures are the
+  same at both levels.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 1 GHz speed grade of revision 1.1 (``sgc_slice_1ghz``
+and ``sgc_top_1ghz``), laid out anew from synthesis in the footprint of
+release 1.0.1's top. The present flow met timing at 1.0 ns on the present
+floorplan, so the grade changes only the constraints, the macros' power
+figures and the Vt budgets (implementation plan, section Speed grade 2.0).
+The locked testbench failed its own stimulus checks in one test at 1.0 ns,
+so the grade ran without ``--release`` and was open in its bench,
+coverage, gate-level simulation and mutants items. Release 1.0.1 was
+unchanged.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects the hand-off of release 1.0, with no change to the
+RTL of either revision:
+
+* The timing views keep each level's derates, so that no view reads setup
+  or hold across a slice's edge, or at a port of the top, more than 1 ps
+  better than flat timing or the top's own timing. Hold into a slice read
+  7.8 to 9.4 ps better before. The top's post-route hold guard falls from
+  10 to 4 ps (implementation plan, section Hold margins).
+* Each hand-off SDC reads alone in a plain timing session.
+* One SPEF a level serves SS, TT and FF.
+* The placed size is broken down by the step that made each cell
+  (implementation plan, section Sizes).
+* The top's port buffers stay beside their pins, and slew repair sees the
+  scan enable's tree.
+
+Release 1.0
+-----------
+
+Release 1.0 is revision 1.0 (``sgc_slice`` and ``sgc_top``) with its RTL
+frozen at commit ``b45eb57`` (implementation plan, section RTL freeze), and
+revision 1.1, the pending fast path of the interface specification, made
+as a functional ECO on the routed databases (``sgc_slice_eco`` and
+``sgc_top_eco``).
