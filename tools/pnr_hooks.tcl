@@ -15,3 +15,10 @@ proc pnr_limit_repairs {} {
 proc pnr_take_netlist {netlist} {
   return [update_netlist $netlist]
 }
+
+# Hold repair mends the ends that miss the margin, each aimed just past it, and pads none of the ends that
+# meet it. Without the option the repair also keeps a few ps in hand at ends that meet hold narrowly, whatever
+# the margin.
+proc pnr_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -hold_beyond 0
+}
