@@ -68,6 +68,8 @@ FORCE:
 # slower than OpenSTA does (3.2 ps on the worst path of revision 1.1's slice). The final reports, the timing
 # views and the hand-off all read this one SPEF.
 EXTRACTOR = openroad -no_init -no_splash -exit -threads 1
+# The post-route repair rounds read the same extraction (extract_final in flow/common/checks.tcl).
+export EXTRACT_COMMAND = $(EXTRACTOR)
 TIMER     = sta -no_init -no_splash -exit -threads $(THREADS)
 
 FINAL_TIMING_SCRIPTS := flow/common/final_timing.tcl flow/common/reports.tcl flow/handoff/clock_gates.py \
@@ -193,21 +195,21 @@ $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
 # Clock tree: macro clocks hung on the register tree, port budgets read again, repair at SS and FF
 SLICE_CORNERS = FAST_LIB_FILES="$(LIBS_FF)"
 
-$(eval $(call content_sum,$(SLICE_DIR)/sums/4_cts,$(SLICE_DIR)/3_place.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+$(eval $(call content_sum,$(SLICE_DIR)/sums/4_cts,$(SLICE_DIR)/3_place.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/sums/4_cts | tools-check
 	@mkdir -p $(@D)/logs
 	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/4_cts.log flow/common/cts.tcl > /dev/null
 
 # Global route and repair on its parasitics
-$(eval $(call content_sum,$(SLICE_DIR)/sums/5_1_grt,$(SLICE_DIR)/4_cts.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+$(eval $(call content_sum,$(SLICE_DIR)/sums/5_1_grt,$(SLICE_DIR)/4_cts.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/sums/5_1_grt | tools-check
 	@mkdir -p $(@D)/logs
 	$(SLICE_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_1_grt.log flow/common/global_route.tcl > /dev/null
 
 # Detailed route
-$(eval $(call content_sum,$(SLICE_DIR)/sums/5_2_drt,$(SLICE_DIR)/5_1_grt.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+$(eval $(call content_sum,$(SLICE_DIR)/sums/5_2_drt,$(SLICE_DIR)/5_1_grt.odb $(SLICE_SDC_FUNC) $(COMMON_TCL) $(SLICE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
 
 $(SLICE_DIR)/5_2_drt.odb: $(SLICE_DIR)/sums/5_2_drt | tools-check
 	@mkdir -p $(@D)/logs

@@ -122,3 +122,24 @@ proc with_scan_enable_free {script} {
   set_case_analysis 0 $port
   return -options $options $result
 }
+
+# FINAL EXTRACTION
+# The routes as they stand, extracted by the final extraction (flow/common/extract.tcl, run by the command in
+# EXTRACT_COMMAND on a DEF of the database), so that a repair on routed wires sees the parasitics that the
+# final timing and sign-off read. The router's own extraction gave a clock net of the top 7% less capacitance
+# and the leaf below it 11 ps less delay than the final one, so that a repair on it passed ends that then
+# missed hold by 6 to 8.5 ps.
+set ::extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+proc extract_final {spef log} {
+  set def [file rootname $spef].extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec {*}$::env(EXTRACT_COMMAND) -log $log $::extract_script >& /dev/null} message]} {
+    error "final extraction failed: $message (see $log)"
+  }
+  file delete $def
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "final extraction wrote no parasitics to $spef"
+  }
+}

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $common_flow/clock.tcl
+source $common_flow/scan.tcl
 source $design_flow/cts_settings.tcl
+source $design_flow/place_settings.tcl
+source $::env(PNR_HOOKS)
 
 read_db $results/3_place.odb
 read_sdc_strict $::env(SDC_FUNC)
@@ -18,6 +21,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 
+# SCAN ORDER
+# The chains visit their flops leaf by leaf now that the leaves are known (plan, section Scan chains).
+scan_order_by_leaf $scan_chains $scan_leap_late $scan_leap_reach
+estimate_parasitics -placement
+
 # PORT BUDGETS
 # Read again once the tree stands, so that the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -28,7 +36,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $cts_hold_margin
+pnr_repair_hold $cts_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

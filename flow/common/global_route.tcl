@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $design_flow/floorplan_settings.tcl
 source $design_flow/cts_settings.tcl
 source $design_flow/route_settings.tcl
+source $::env(PNR_HOOKS)
 
 read_db $results/4_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -30,7 +31,7 @@ global_route -start_incremental
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $grt_hold_margin
+pnr_repair_hold $grt_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion.rpt
 check_placement -verbose

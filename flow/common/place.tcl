@@ -16,7 +16,11 @@ global_placement -density $place_density -random_seed $place_seed
 scan_stitch_chains $scan_chains
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -density $place_density -timing_driven -incremental -random_seed $place_seed
+# The placer weighs nets by timing, but keeps none of the buffers and sizes of its passes: repair below
+# buffers from the cells' final places. Kept, the passes' buffers made most of the setup-repair cells of
+# both levels, on paths that met setup by over 100 ps once placed (plan, section Sizes).
+global_placement -density $place_density -timing_driven -incremental -random_seed $place_seed \
+  -keep_resize_below_overflow 0
 estimate_parasitics -placement
 report_stage_timing 3_place_global
 

@@ -18,7 +18,7 @@ ADDED = [
     (HOLD, re.compile(r"hold\d+")),
     (CLOCK, re.compile(r"clkbuf_\w+|clkload\d+|\w+_clock_feed\d+|clock_trunk_(root|repeater\d+|stop\d+)"
                        r"|clock_(slice|registers)\d+_tap|clock_delay\d+")),
-    (REPAIR, re.compile(r"(input|output|buf|rebuffer|load_slew|split|wire|max_length|fanout|remap|clone)\d+")),
+    (REPAIR, re.compile(r"(input|output|buf|rebuffer|load_slew|max_cap|split|wire|max_length|fanout|remap|clone)\d+")),
 ]
 
 # Tie cells that repair splits off, one for each load, named after the load.

@@ -207,3 +207,266 @@ proc scan_remove_dead_driver {net} {
     set net $next
   }
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# Chains are stitched by location before the clock tree exists, so neighbours on a chain may hang on clock
+# leaves whose arrivals differ by up to the tree's skew, and a scan input fed straight from the flop before
+# it then misses hold. Once the tree stands, each chain keeps its flops but visits them leaf by leaf: within a
+# leaf by nearest neighbour, and from one leaf to the nearest that is not clocked more than leap_late ps later
+# (where there is one within leap_reach um of the nearest), so that nearly every hop stays within one leaf.
+# The first and last flops stay where they are, so the chain still ends where its stitching put it, and the
+# first stage of each two-flop synchronizer stays just ahead of its own second stage when pair_synchronizers
+# is 1. Needs the clock tree's arrivals, so the parasitics must have been estimated with the clocks propagated.
+
+# The output net of a buffer or inverter (one signal input, one output), or "" for any other cell.
+proc scan_leaf_repeater_output {inst} {
+  if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set output [[$inst findITerm Y] getNet]
+  expr {$output eq "NULL" ? "" : $output}
+}
+
+# The flop whose scan input a net reaches through repeaters, with the number of inverters on the way; {} if none.
+proc scan_leaf_next {net} {
+  set pending [list [list $net 0]]
+  set seen [dict create $net 1]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] current inversions
+    set pending [lrange $pending 1 end]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return [list [$term getInst] $inversions]
+      }
+      set inst [$term getInst]
+      set output [scan_leaf_repeater_output $inst]
+      if {$output ne "" && ![dict exists $seen $output]} {
+        dict set seen $output 1
+        set inverting [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+        lappend pending [list $output [expr {$inversions + $inverting}]]
+      }
+    }
+  }
+  return {}
+}
+
+# The flops of a chain from its scan input port, through any repeaters that repair put in
+proc scan_leaf_chain {scan_in} {
+  set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+  set order {}
+  while {[llength [set next [scan_leaf_next $net]]]} {
+    lassign $next inst inversions
+    if {$inversions % 2} {
+      error "scan: the hop into [$inst getName] passes an odd number of inverters"
+    }
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $order] > 100000} {
+      error "scan: the chain of $scan_in loops"
+    }
+  }
+  return $order
+}
+
+# The instance that drives the clock pin of a flop
+proc scan_leaf_of {inst} {
+  foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  error "scan: no clock driver for [$inst getName]"
+}
+
+proc scan_leaf_location {inst} {
+  lassign [$inst getLocation] x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc scan_leaf_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The late rising clock arrival at a leaf driver's output, in ps, at the first corner
+proc scan_leaf_arrival {driver} {
+  set output [[$driver getMaster] getName]
+  set pin [expr {[regexp {^ICG} $output] ? "GCLK" : "Y"}]
+  set scene [[lindex [sta::scenes] 0] name]
+  with_output_to_variable report { report_arrival -scene $scene -digits 3 [get_pins [$driver getName]/$pin] }
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
+    error "scan: no rising clock arrival at [$driver getName]/$pin"
+  }
+  return $late
+}
+
+# Orders a chain's flops leaf by leaf, from the flop that is now first.
+proc scan_leaf_order {flops leap_late leap_reach} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [scan_leaf_of $inst] $inst
+  }
+  set arrivals {}
+  set centres {}
+  dict for {leaf members} $groups {
+    dict set arrivals $leaf [scan_leaf_arrival $leaf]
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      lassign [scan_leaf_location $inst] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    dict set centres $leaf [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  }
+  set order {}
+  set leaf [scan_leaf_of [lindex $flops 0]]
+  set at [scan_leaf_location [lindex $flops 0]]
+  while {1} {
+    # Within the leaf: nearest neighbour from where the chain stands
+    set left [dict get $groups $leaf]
+    dict unset groups $leaf
+    while {[llength $left]} {
+      set best -1
+      set best_distance 1e30
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set distance [scan_leaf_distance $at [scan_leaf_location [lindex $left $index]]]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set inst [lindex $left $best]
+      lappend order $inst
+      set at [scan_leaf_location $inst]
+      set left [lreplace $left $best $best]
+    }
+    if {![dict size $groups]} break
+    # The next leaf: the nearest, or a near one that is not clocked much later than this one
+    set nearest ""
+    set nearest_distance 1e30
+    set timely ""
+    set timely_distance 1e30
+    set arrival [dict get $arrivals $leaf]
+    foreach next [dict keys $groups] {
+      set distance [scan_leaf_distance $at [dict get $centres $next]]
+      if {$distance < $nearest_distance} {
+        set nearest $next
+        set nearest_distance $distance
+      }
+      if {[dict get $arrivals $next] - $arrival <= $leap_late && $distance < $timely_distance} {
+        set timely $next
+        set timely_distance $distance
+      }
+    }
+    set leaf [expr {$timely ne "" && $timely_distance <= $nearest_distance + $leap_reach ? $timely : $nearest}]
+  }
+  return $order
+}
+
+# Moves the first stage of each synchronizer to just ahead of its second stage.
+proc scan_leaf_pair {order} {
+  foreach inst $order {
+    set name [$inst getName]
+    set at [string first first_stage $name]
+    if {$at < 0} continue
+    set prefix "[string range $name 0 [expr {$at - 1}]]second_stage"
+    set second ""
+    foreach other $order {
+      if {[string first $prefix [$other getName]] == 0} {
+        set second $other
+      }
+    }
+    if {$second eq ""} {
+      error "scan: $name has no second stage in its chain"
+    }
+    set order [lsearch -all -inline -exact -not $order $inst]
+    set order [linsert $order [lsearch -exact $order $second] $inst]
+  }
+  return $order
+}
+
+# Removes repeaters that drive nothing, and the nets they drove, working upwards.
+proc scan_leaf_prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || [scan_leaf_repeater_output $driver] eq ""} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+# Joins the flops again in the given order, which keeps the first and the last flop, so that the nets from the
+# scan input port and to the scan output port stay as they are.
+proc scan_leaf_connect {old new} {
+  if {[lindex $new 0] ne [lindex $old 0] || [lindex $new end] ne [lindex $old end]} {
+    error "scan: a new order must keep the chain's first and last flops, [[lindex $old 0] getName] and\
+      [[lindex $old end] getName], not [[lindex $new 0] getName] and [[lindex $new end] getName]"
+  }
+  set dropped {}
+  set previous [[[lindex $old 0] findITerm SI] getNet]
+  foreach inst $new {
+    set term [$inst findITerm SI]
+    set was [$term getNet]
+    if {$was ne $previous} {
+      $term disconnect
+      $term connect $previous
+      lappend dropped $was
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  foreach net [lsort -unique $dropped] {
+    scan_leaf_prune $net
+  }
+}
+
+proc scan_order_by_leaf {chains leap_late leap_reach {pair_synchronizers 0}} {
+  foreach chain $chains {
+    lassign $chain scan_in scan_out
+    set old [scan_leaf_chain $scan_in]
+    if {![llength $old]} {
+      error "scan: no flops in the chain of $scan_in"
+    }
+    set new [scan_leaf_order $old $leap_late $leap_reach]
+    # The first flop stays first, with its second stage if it is a synchronizer's first stage, and the last
+    # stays last.
+    set kept [list [lindex $old 0]]
+    if {[string first first_stage [[lindex $old 0] getName]] >= 0} {
+      lappend kept [lindex $old 1]
+    }
+    lappend kept [lindex $old end]
+    set middle $new
+    foreach inst $kept {
+      set middle [lsearch -all -inline -exact -not $middle $inst]
+    }
+    set new [concat [lrange $kept 0 end-1] $middle [lrange $kept end end]]
+    if {$pair_synchronizers} {
+      set new [scan_leaf_pair $new]
+    }
+    if {[lsort $new] ne [lsort $old]} {
+      error "scan: the new order of $scan_in does not hold the same flops"
+    }
+    set hops 0
+    set previous ""
+    foreach inst $new {
+      if {$previous ne "" && [scan_leaf_of $inst] ne [scan_leaf_of $previous]} {
+        incr hops
+      }
+      set previous $inst
+    }
+    scan_leaf_connect $old $new
+    puts "scan: chain $scan_in -> $scan_out has [llength $new] flops in leaf order, $hops hops between leaves"
+  }
+}

@@ -184,8 +184,7 @@ detailed_route {*}$route_options
 # The new logic is timed on extracted parasitics. A new net that crosses the die gets buffers for its slew
 # and load, and hold is mended with the base's guard. The repairs act only where a limit or a slack is
 # missed, so the base's nets stay as they are, and their buffers are placed with the base held.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco_route.spef
+extract_final $results/eco_route.spef $results/logs/eco.extract.log
 read_spef $results/eco_route.spef
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FUNC)
@@ -203,7 +202,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0
 }
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $drt_hold_margin
+pnr_repair_hold $drt_hold_margin
 hold_base $held 1
 detailed_placement
 hold_base $held 0

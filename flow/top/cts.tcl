@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $common_flow/clock.tcl
+source $common_flow/scan.tcl
+source $design_flow/scan.tcl
 source $design_flow/floorplan_settings.tcl
 source $design_flow/cts_settings.tcl
+source $design_flow/place_settings.tcl
 source $design_flow/trunk.tcl
 source $::env(PNR_HOOKS)
 
@@ -68,6 +71,13 @@ estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 report_taps 4_cts_tree
 
+# SCAN ORDER
+# The chains visit their flops leaf by leaf now that the leaves are known, each synchronizer's first stage
+# still just ahead of its second (plan, section Scan chains).
+scan_order_by_leaf $scan_chains $scan_leap_late $scan_leap_reach 1
+check_scan_chains $scan_chains
+estimate_parasitics -placement
+
 # PORT BUDGETS
 # Read again once the tree stands, so that the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -78,7 +88,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $cts_hold_margin
+pnr_repair_hold $cts_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

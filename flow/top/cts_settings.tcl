@@ -48,3 +48,9 @@ set cts_setup_margin 0
 set cts_hold_margin 0
 # The delay cells are barred with the other low-drive cells, and freed here for hold repair alone.
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# SCAN ORDER
+# Once the tree stands each chain goes leaf by leaf. From one leaf it goes on to the nearest, unless another
+# within scan_leap_reach um further is clocked no more than scan_leap_late ps later than this one.
+set scan_leap_late 10
+set scan_leap_reach 20

@@ -52,7 +52,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $grt_hold_margin
+pnr_repair_hold $grt_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion.rpt
 check_placement -verbose

@@ -110,7 +110,9 @@ scan_stitch_chains $scan_chains
 scan_pair_synchronizers $scan_chains
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -density $place_density -timing_driven -incremental -random_seed $place_seed
+# As at the slice, the placer's own buffers are not kept (flow/common/place.tcl).
+global_placement -density $place_density -timing_driven -incremental -random_seed $place_seed \
+  -keep_resize_below_overflow 0
 
 # The guides steer global placement only. They go before repair, since the legalizer would push the repair's
 # new buffers out of any region whose group they are not in, by up to the region's width.

@@ -14,7 +14,8 @@ TOP_FLOW          ?= flow/top
 TOP_FLOW_TCL      ?=
 TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl flow/top/floorplan_settings.tcl $(TOP_FLOW_TCL)
 TOP_PLACE_TCL     := flow/top/place.tcl flow/top/place_settings.tcl flow/top/scan.tcl $(TOP_FLOW_TCL)
-TOP_CTS_TCL       := flow/top/cts.tcl flow/top/cts_settings.tcl flow/top/trunk.tcl $(TOP_FLOW_TCL)
+TOP_CTS_TCL       := flow/top/cts.tcl flow/top/cts_settings.tcl flow/top/trunk.tcl flow/top/place_settings.tcl \
+  flow/top/scan.tcl $(TOP_FLOW_TCL)
 TOP_ROUTE_TCL     := flow/top/global_route.tcl flow/top/route_settings.tcl $(TOP_FLOW_TCL)
 
 # The slices enter as hard macros, by the abstract and the timing views of the routed slice.
@@ -95,7 +96,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/sums/5_1_grt | tools-check
 	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_1_grt.log flow/top/global_route.tcl > /dev/null
 
 # Detailed route
-$(eval $(call content_sum,$(TOP_DIR)/sums/5_2_drt,$(TOP_DIR)/5_1_grt.odb $(TOP_SDC_FUNC) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
+$(eval $(call content_sum,$(TOP_DIR)/sums/5_2_drt,$(TOP_DIR)/5_1_grt.odb $(TOP_SDC_FUNC) $(COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(TOP_CTS_TCL) $(TOP_ROUTE_TCL) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_VERSION)))
 
 $(TOP_DIR)/5_2_drt.odb: $(TOP_DIR)/sums/5_2_drt | tools-check
 	THREADS=$(THREADS) $(TOP_CORNERS) $(PNR) $(PNR_LOG) $(@D)/logs/5_2_drt.log flow/common/detail_route.tcl > /dev/null
