@@ -87,7 +87,8 @@ endef
         selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
   selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 
-checks-selftest: selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
+checks-selftest: selftest-hold-classes selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop \
+  selftest-vt selftest-outline \
   selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
   selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 

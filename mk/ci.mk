@@ -56,7 +56,8 @@ early-top: $(TOP_DIR)/1_synth.v slice-abstract
 # steps at the first that fails, so reaching the summary with both parts at 0 means that every step passed. The
 # 1 GHz grade adds its bench, its slice through placement with its checks and equivalence, and the early
 # sign-off of both its levels.
-CI_STEPS   := tools-check bench-top bench-slice bench-eco bench-grade selftest-bench-stimulus trace trace-eco \
+CI_STEPS   := tools-check bench-top bench-slice bench-eco bench-grade selftest-bench-stimulus selftest-hold-classes \
+  trace trace-eco \
   slice-ci early-slice early-top grade-slice-ci grade-early-slice grade-early-top
 CI_MUTANTS := mutants-top mutants-slice
 CI_MUTANTS_LOG := $(SIGNOFF_OUT)/ci_mutants.log

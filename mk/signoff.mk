@@ -18,7 +18,8 @@ signoff-top: signoff-slice top-final top-gds top-picture
 	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: signoff-top
-	$(MAKE) own-checks top-flat-timing top-flat-clock top-boundary-timing top-view-ports placed-cells checks-selftest \
+	$(MAKE) own-checks top-flat-timing top-flat-clock top-boundary-timing top-view-ports placed-cells hold-classes \
+	  checks-selftest \
 	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice
 
 # The default goal builds the top as well.
