@@ -51,7 +51,7 @@ reason = "scan flops are swapped in and chained after placement"
 [frozen]
 start = "build/sgc_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["fast_path_enable$_DFF_P_", "_25749_", "_26878_", "_29328_", "_29329_", "input1943", "hold2526"]
+except = ["fast_path_enable$_DFF_P_", "_25749_", "_26878_", "_29328_", "_29329_", "input5640", "hold6798"]
 reason = "revision 1.1 adds the register of cfg_spare to an existing clock leaf, and replaces the logic cones of the registers whose function changed; every other cell keeps its place"
 
 [[goal]]
