@@ -106,9 +106,9 @@ synchronizers within 1.25 ns. A Liberty model cannot hold such an
 exception, so the setup checks of those two pins are moved by the capture
 clock's latency and by the bound's difference from the clock period. Read
 through the model, each then meets its bound with margin to spare, which
-makes the model pessimistic on these two pins only (at SS, 34 ps at
-``rst_n`` and 16 ps at ``presetn``, against no more than 0.9 ps at any
-other port).
+makes the model pessimistic on these two pins only (at SS, 32 ps at
+``rst_n`` and 16 ps at ``presetn``, against no more than 0.7 ps at any
+other port, in run ``2026-12-22-release-2.1``).
 
 A model shows the wire between a port and its first cell only as pin
 capacitance. The top's port buffers are therefore held beside their pins
@@ -126,7 +126,9 @@ revisions, and fail where a model reads better by more than 1 ps:
   session around one instance of the model, against the top's own timing
   of the same port.
 
-The figures of the release are in run record ``2026-12-21-release-1.0.1``.
+The figures of release 2.1 are in run record ``2026-12-22-release-2.1``:
+the views read the boundary at most 0.06 ps (setup) and 0.01 ps (hold)
+better than flat timing on revision 1.0, and 0.05 and 0.01 ps on 1.1.
 Boundary hold at the chip level can therefore be read through the models;
 flat timing with the netlists and SPEF above remains available.
 
@@ -295,18 +297,18 @@ port, ``pclk`` and shift keep their budgets, and every ``pclk`` to
 ``clk`` crossing and each reset's bound to its synchronizer is bounded by
 one core period, 1.0 ns. The hand-off SDCs hold these values.
 
-Timing. The top meets setup at SS with +15.3 ps at sign-off, on the bound
-of ``rst_n`` to its synchronizer, and +59.7 ps on its core register paths
-(the final layout in the router's timer); hold at FF with +4.3 ps. Flat timing across the hierarchy
-reads +5.8 ps of setup on that same bound, since the port budget counts
-from the mean clock arrival of every register, the slices' included, and
-+4.3 ps of hold. The slice meets setup with +126.9 ps and hold with +4.3
-ps. The slices' views read the boundary at most 0.13 ps (setup) and 0.19 ps
-(hold) better than flat timing.
+Timing (release 2.1, run ``2026-12-22-release-2.1``). The top meets setup
+at SS with +16.8 ps at sign-off, on the bound of ``rst_n`` to its
+synchronizer, and hold at FF with +4.1 ps. Flat timing across the
+hierarchy reads +2.7 ps of setup on that same bound, since the port budget
+counts from the mean clock arrival of every register, the slices'
+included, and +4.1 ps of hold. The slice meets setup with +46.1 ps and hold
+with +4.7 ps. The slices' views read the boundary at most 0.04 ps (setup)
+and 0.12 ps (hold) better than flat timing.
 
 Power. At the bench's workload at TT the grade draws about 237 mW (the
 SRAMs' stated power is 5 mW for each 256x128 and 3.125 mW for each 256x64
-macro at 1 GHz), against 191 mW at 800 MHz. Its static drop is about 1.39%
+macro at 1 GHz), against 191 mW at 800 MHz. Its static drop is about 1.38%
 at the top and 0.80% inside a slice. These figures rest on the SRAMs'
 typical-only views and stated power, so they are estimates.
 

@@ -304,94 +304,167 @@ revision 1.1 the cells that the ECO took from the patched netlist form their
 own row, and the ECO's own port and hold buffers are counted in their
 categories. A cell that fits no rule stops the report. Taps and the
 physical cells (fill and decap) are listed below the placed count, and the
-32 macros are not counted. The figures come from run
-``2026-12-21-release-1.0.1``:
+32 macros are not counted. Release 2.0.1's figures come from run
+``2026-12-21-release-1.0.1``, whose layouts it kept, and release 2.1's
+from run ``2026-12-22-release-2.1``:
 
 .. list-table::
    :header-rows: 1
 
    * - cells
-     - slice 1.0
-     - top 1.0
-     - whole 1.0
-     - slice 1.1
-     - top 1.1
-     - whole 1.1
+     - slice 1.0, release 2.0.1
+     - slice 1.0, release 2.1
+     - top 1.0, release 2.0.1
+     - top 1.0, release 2.1
+     - whole 1.0, release 2.0.1
+     - whole 1.0, release 2.1
+     - whole 1.1, release 2.1
    * - synthesis logic
      - 10,474
+     - 10,548
      - 4,987
+     - 5,067
      - 46,883
-     - 10,470
-     - 4,985
-     - 46,865
+     - 47,259
+     - 47,240
    * - scan flops and clock gates
      - 7,820
-     - 4,190
-     - 35,470
      - 7,820
      - 4,190
+     - 4,190
+     - 35,470
+     - 35,470
      - 35,470
    * - clock tree
      - 394
+     - 453
      - 565
+     - 508
      - 2,141
-     - 394
-     - 565
-     - 2,141
+     - 2,320
+     - 2,320
    * - repair and port buffers
      - 2,083
+     - 1,196
      - 5,108
+     - 4,221
      - 13,440
-     - 2,084
-     - 5,114
-     - 13,450
+     - 9,005
+     - 9,022
    * - hold buffers
      - 4,882
+     - 432
      - 1,994
+     - 496
      - 21,522
-     - 4,895
-     - 1,996
-     - 21,576
+     - 2,224
+     - 2,230
    * - ECO patch
      -
      -
      -
-     - 42
-     - 16
-     - 184
+     -
+     -
+     -
+     - 185
    * - placed (sign-off's count)
      - 25,653
+     - 20,449
      - 16,844
+     - 14,482
      - 119,456
-     - 25,705
-     - 16,866
-     - 119,686
+     - 96,278
+     - 96,467
    * - taps, not counted
      - 2,460
-     - 3,265
-     - 13,105
      - 2,460
      - 3,265
+     - 3,265
+     - 13,105
+     - 13,105
      - 13,105
    * - fill and decap, not counted
      - 281,767
+     - 293,443
      - 753,709
+     - 757,333
      - 1,880,777
-     - 281,605
-     - 753,645
-     - 1,880,065
+     - 1,931,105
+     - 1,930,471
 
 The whole design is four slices and the top. Synthesis gave 18,373 cells
-for the slice and 9,335 for the top, and the layout removed 79 and 158 of
-them again. The placed count is 1.40 times the synthesized count in the
-slice and 1.80 times at the top, where repair and port buffers outnumber
-the synthesized logic and the clock trunk with its delay cells adds to the
-tree. Hold buffers are the largest addition over the whole design, 18% of
-the placed cells. Release 1.0.1 placed 530 cells fewer at the top than
-release 1.0 (17,374), most of them hold buffers that the lower hold guard
-no longer asks for (see Hold margins). The estimate as placed is therefore
-corrected to about 25,700 cells per slice and 16,800 at the top, about
-119,500 for the design, instead of the specification's 96,000.
+for the slice and, in release 2.1, 9,341 for the top (9,335 before; the
+top is synthesized against the slice's timing view, which changed); the
+layout removed 5 and 84 of them again. The placed count is 1.11 times the synthesized count
+in the slice and 1.55 times at the top, where repair and port buffers are
+still nearly as many as the synthesized logic (section Hold and repair
+buffers). Hold buffers are 2.3% of the placed cells, against 18% in
+release 2.0.1. The estimate as placed is therefore corrected to about
+20,450 cells per slice and 14,500 at the top, about 96,300 for the design,
+within 0.3% of the specification's 96,000, instead of the 119,500 of
+releases 1.0.1 to 2.0.1.
+
+Hold and repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-classes`` classes every hold buffer of each level by the end
+that it was inserted for, from the three stages that repair hold
+(``flow/reports/hold_classes.tcl`` and ``hold_classes.py``): each stage's
+database is timed at FF alone, the stage's buffers are followed through
+repeaters to the end pins they feed, then taken out, and each end is timed
+again for its slack before the repair, its worst start, and the clock
+arrivals at both registers. A buffer that fits no class stops the report,
+as ``make selftest-hold-classes`` shows. The same target lists the repair
+and port buffers by the step that put them in and the signals that carry
+most of them (``flow/reports/repair_buffers.py``). The run record
+``2026-12-22-release-2.1`` gives both tables before and after. Release
+2.1 keeps four changes, each made at its cause:
+
+* Scan chains in leaf order (section Scan chains). Cause: 4,535 of the
+  slice's 4,882 hold buffers and 1,365 of the top's 1,994 served scan
+  inputs whose capture leaf was 10 to 80 ps later than the launch leaf.
+  Gain: in run ``2026-12-22-release-2.1`` the slice's tree stage
+  inserted 184 hold buffers, against 1,318 that the hook below alone
+  inserts on release 2.0.1's database, and the scan inputs hold 304
+  buffers in each slice and 53 at the top.
+* Hold repair that pads no end meeting its margin (``pnr_repair_hold``,
+  tools notes, section Hooks). Cause: the repair kept a few ps in hand at
+  every end near the margin whatever the margin, so release 2.0.1's slice
+  tree stage found 1,297 ends missing and inserted 3,164 buffers, one each
+  at 3,166 ends, 1,813 of which met hold by 0 to 4 ps before the repair;
+  its global-route stage found 3 ends missing and inserted 1,126. Gain:
+  on release 2.0.1's tree-stage database with its hold buffers taken out,
+  1,318 buffers instead of 3,183.
+* No buffers kept from timing-driven placement (``flow/common/place.tcl``
+  and ``flow/top/place.tcl``). Cause: the placer's timing passes buffered
+  nets on the way to the final placement and kept those buffers. In
+  release 2.0.1 the placement stage ended with 1,624 setup-repair cells in
+  the slice and 3,755 at the top, of which the stage's own repair had
+  inserted 4 and 403, and the worst setup paths then met by over 100 ps.
+  Gain in
+  run ``2026-12-22-release-2.1``: repair and port buffers 1,196 in each
+  slice instead of 2,083 and 4,221 at the top instead of 5,108. Setup
+  slack is spent for it: the slice's worst setup at SS is +120 ps instead
+  of +223 ps, revision 1.1's slice +28 ps instead of +169 ps, and the
+  grade's slice +48 ps instead of +127 ps (final timing).
+* Post-route repair on the final extraction, in rounds that are judged
+  again (section Hold margins). Cause: with no padding, the router's own
+  extraction passed ends that missed hold in the final timing. Gain: the
+  top's worst hold at FF in the final timing of a development build went
+  from -8.6 ps to +4.2 ps; in run ``2026-12-22-release-2.1`` both levels
+  needed a second round.
+
+The largest class left at the top is from input ports, 362 buffers at 189
+ends: the port budgets give each input a minimum delay of 0 from the
+registers' mean clock arrival, so an input that reaches a register clocked
+later than the mean through little logic missed hold at FF by up to 34 ps
+before the repair. No budget or guard was changed to remove them. Clock
+tree settings (skew target, clustering, the macros' clock lead) and the
+hold repair's choice of delay cell were not changed: with the four
+changes above the target of at most half of release 2.0.1's hold buffers
+(10,761) was met by a factor of about five, and the classes that those
+settings would act on (register to register across leaves and into the
+macros) now hold 77 and 4 buffers at the top and none in the slice.
 
 Latency: 8 cycles for a hit, from the table above.
 
@@ -428,6 +501,11 @@ grew by about 1,400 cells. We resized the core from the routed cell area
      - 122.148 x 183.33 um (22,393 um2)
    * - utilization of the routed slice
      - 54.1%
+
+Release 2.1 places about 5,200 fewer cells in each slice (section Sizes)
+in the same core: sign-off reads 52.6% in run ``2026-12-22-release-2.1``,
+1.4 points under the specification's 54%. The outline stays as released,
+so that the footprint handed to integration is unchanged.
 
 * The way-0 key macros form a column on the west edge, mirrored so their
   pins face east, and the way-1 key macros a column on the east edge with
@@ -525,6 +603,27 @@ would change the released layouts. ``make selftest-scan-check`` hangs a
 scan input 40 buffers down its net, which the check must follow, and takes
 one off its net, which it must report.
 
+Leaf order. Stitched by location before the tree exists, a chain crossed
+from one clock leaf to another at most hops: in release 2.0.1, 6,073 of
+the slice's 7,787 hops and 2,436 of the top's 4,148. Two leaves' arrivals
+differ by up to the tree's skew target, and a scan input fed straight from
+the flop before it meets hold at FF only where the capture leaf is no more
+than a few ps later than the launch leaf, so release 2.0.1 gave 4,535 of
+the slice's 4,882 hold buffers to scan inputs, with the capture 9.7 to
+40.8 ps (mean 20.4 ps) after the launch. Since release 2.1 the tree's
+stage orders each chain again once the tree stands, before any repair of
+that stage (``scan_order_by_leaf`` in ``flow/common/scan.tcl``): the chain
+keeps its flops, its first and last flop and, at the top, every
+synchronizer's first stage just ahead of its second, and visits its flops
+leaf by leaf, within a leaf by nearest neighbour, and from a leaf to the
+nearest unvisited one unless another, at most 20 um further, is clocked no
+more than 10 ps later than the present one. In run
+``2026-12-22-release-2.1`` the slice's chains cross between leaves 621
+times and the top's 270 times, and the scan inputs take 304 hold buffers
+in each slice and 53 at the top (run record, class tables). In a
+development build that changed only the order and the hold repair, the
+slice's wire at global route grew from 309,450 to 320,882 um (3.7%).
+
 Budgets
 -------
 
@@ -554,8 +653,12 @@ Hold margins
 ~~~~~~~~~~~~
 
 After detailed routing each level repairs every hold end that lies within
-a guard of missing at FF, on the router's own extraction and timer. The
-guard is set by what that round cannot see:
+a guard of missing at FF, in rounds: each round reads the final extraction
+of the routes as they stand (the one that the final timing and sign-off
+read) with the router's timer, repairs, and has the router finish the
+nets it touched, and the next round judges the result again; the stage
+stops if three rounds leave an end unmended. The guard is set by what
+those rounds cannot see:
 
 .. list-table::
    :header-rows: 1
@@ -563,18 +666,38 @@ guard is set by what that round cannot see:
    * - item
      - slice
      - top
-   * - the router's extraction and timer against the final ones, worst end
-     - 0.6 ps
-     - 2.8 ps
+   * - the router's timer against the final one, on the final extraction,
+       worst end
+     - 0.8 ps
+     - 0.1 ps
    * - timing views against flat timing
      - 1 ps inside a slice
      - 1 ps, the bar of the boundary report
    * - room for the ECO's rerouting of neighbours
      - 3 ps
-     - 0 ps
+     - 2.9 ps
    * - guard
      - 5 ps
      - 4 ps
+
+Until release 2.0.1 the round read the router's own extraction, and the
+first item was that extraction and timer against the final ones (0.6 ps
+in the slice, 2.8 ps at the top). Release 2.1 stops padding ends that
+meet hold (section Hold and repair buffers), so the ends sit nearer the
+guard, and a development build then showed what the router's extraction
+hides: it gave the top's clock net ``clknet_1_0_0__05557_``, under the
+hash unit's clock gate, 42.2 fF where the final extraction gives 45.0 fF,
+and the leaf below it 11 ps less delay, so the round passed ends of
+``u_hash.hash_key`` that missed hold by 6 to 8.5 ps in the final timing.
+The final extraction of the same routes gives the same parasitics as
+the final one, net for net. On the layouts of run
+``2026-12-22-release-2.1`` the router's timer on that extraction reads
+hold at most 0.77 ps better than OpenSTA in the slice (0.70 ps over the
+208 ends within 10 ps of missing) and 0.11 ps at the top (0.08 ps over
+243 ends). The slice's sum is 4.8 ps and its guard stays 5 ps. The top's
+sum without room for the ECO is 1.1 ps; its guard stays 4 ps, and the
+2.9 ps above the sum is kept as room for the ECO's rerouting, which the
+top's table had set at 0.
 
 The top's guard was 10 ps in release 1.0, when hold into a slice read 7.8
 to 9.4 ps better through the slice's views than in flat timing. The views
@@ -591,7 +714,9 @@ setup at SS and hold at FF, through the views and flat, and fails where
 the views read better by more than 1 ps. In run
 ``2026-12-21-release-1.0.1`` the views read setup at most 0.06 ps and hold at most 0.14 ps better than flat timing, on
 either revision; the pessimism that this costs is at most 1.12 ps of setup
-(into the top from ``u_slice0``, revision 1.1) and 0.08 ps of hold.
+(into the top from ``u_slice0``, revision 1.1) and 0.08 ps of hold. In run
+``2026-12-22-release-2.1`` they read setup at most 0.06 ps and hold at
+most 0.01 ps better than flat timing.
 
 With the optimism gone the top's guard falls from 10 ps to 4 ps: the 2.8
 ps gap between the router's extraction and timer and the final ones (the
@@ -818,17 +943,25 @@ stops the build:
      - budget
      - first run at 1 GHz
      - of which clock tree
+     - release 2.1
+     - of which clock tree
    * - slice
      - 10%
      - 599 of 25,264 cells (2.4%)
      - 430
+     - 587 of 20,590 cells (2.9%)
+     - 402
    * - top
      - 15%
      - 1,868 of 16,537 cells (11.3%)
      - 546
+     - 2,333 of 15,607 cells (14.9%)
+     - 549
    * - whole block, 4 slices and the top
      - 25% (specification)
      - 4,264 of 117,593 cells (3.6%)
+     -
+     - 4,681 of 97,967 cells (4.8%)
      -
 
 The slice's budget leaves four times its share for closure work. The
@@ -836,6 +969,13 @@ top's share is set by its clock trunk and the repair buffers of its port
 and slice-pin paths (1,031 SLVT repair and port buffers), so its budget
 is its share plus a third. With both budgets used up the whole block would
 stand at 10.7%, well inside the specification's 25%.
+
+In release 2.1 (run ``2026-12-22-release-2.1``) the top stands at 14.9%,
+0.1 point inside its budget: it places 930 fewer cells than in the first
+run, and its repair and port buffers in SLVT rose from 1,031 to 1,262, so
+its share rose from 11.3% to 14.9%. The budget was not changed. A top that needs more SLVT at 1 GHz now meets the budget
+first, and its closure would have to move repair to LVT or take the logic
+of its port paths in hand.
 
 What the grade changed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -888,3 +1028,11 @@ grade-placed-cells``):
 Synthesis gave 18,480 cells for the slice and 9,682 for the top. The grade
 places 441 cells fewer per slice and 329 fewer at the top than revision
 1.1 at 800 MHz, mainly fewer hold buffers.
+
+Release 2.1 lays the grade out again with the base's new settings (section
+Hold and repair buffers): run ``2026-12-22-release-2.1`` places 97,967
+cells (4 x 20,590 + 15,607), of which 2,495 are hold buffers and 10,213
+repair and port buffers, against 19,553 and 13,586 above. Its margins are
+smaller: setup at SS +46.1 ps in the slice, +16.8 ps at the top on the
+bound of ``rst_n`` and +2.7 ps in flat timing on the same bound (+126.9,
++15.3 and +5.8 ps in release 2.0.1).
