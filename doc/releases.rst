@@ -15,7 +15,7 @@ unchecked.
      - run record
      - configurations signed off
    * - 2.1
-     - RELEASE_COMMIT
+     - ``61efed8``
      - ``2026-12-22-release-2.1``
      - all six
    * - 2.0.1

@@ -162,3 +162,16 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - 0
      - as recorded
+   * - ``2026-12-22-release-2.1``
+     - slice, top, three revisions
+     - hold and repair buffers by class, the flow changed at their causes,
+       every configuration laid out again and recorded, then one clean
+       ``make signoff`` (PASS with ``--release`` for all six) and ``make
+       handoff``
+     - +120 slice, +141 top; revision 1.1 +28 slice; grade +46 slice, +17
+       top
+     - 0
+     - +5.1 slice, +4.1 top (FF); grade +4.7 slice, +4.1 top
+     - 0
+     - 0
+     - 4,272 slice, 2,560 top
