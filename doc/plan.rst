@@ -395,8 +395,8 @@ from run ``2026-12-22-release-2.1``:
 The whole design is four slices and the top. Synthesis gave 18,373 cells
 for the slice and, in release 2.1, 9,341 for the top (9,335 before; the
 top is synthesized against the slice's timing view, which changed); the
-layout removed 5 and 84 of them again. The placed count is 1.11 times the synthesized count
-in the slice and 1.55 times at the top, where repair and port buffers are
+layout removed 5 and 84 of them again. The placed count is 1.11 times the
+synthesized count in the slice and 1.55 times at the top, where repair and port buffers are
 still nearly as many as the synthesized logic (section Hold and repair
 buffers). Hold buffers are 2.3% of the placed cells, against 18% in
 release 2.0.1. The estimate as placed is therefore corrected to about
@@ -441,18 +441,17 @@ most of them (``flow/reports/repair_buffers.py``). The run record
   release 2.0.1 the placement stage ended with 1,624 setup-repair cells in
   the slice and 3,755 at the top, of which the stage's own repair had
   inserted 4 and 403, and the worst setup paths then met by over 100 ps.
-  Gain in
-  run ``2026-12-22-release-2.1``: repair and port buffers 1,196 in each
-  slice instead of 2,083 and 4,221 at the top instead of 5,108. Setup
-  slack is spent for it: the slice's worst setup at SS is +120 ps instead
-  of +223 ps, revision 1.1's slice +28 ps instead of +169 ps, and the
-  grade's slice +48 ps instead of +127 ps (final timing).
+  Gain in run ``2026-12-22-release-2.1``: repair and port buffers 1,196
+  in each slice instead of 2,083 and 4,221 at the top instead of 5,108.
+  Setup slack is spent for it: the slice's worst setup at SS is +120 ps
+  instead of +223 ps, revision 1.1's slice +28 ps instead of +169 ps, and
+  the grade's slice +46 ps instead of +127 ps (sign-off).
 * Post-route repair on the final extraction, in rounds that are judged
   again (section Hold margins). Cause: with no padding, the router's own
   extraction passed ends that missed hold in the final timing. Gain: the
   top's worst hold at FF in the final timing of a development build went
-  from -8.6 ps to +4.2 ps; in run ``2026-12-22-release-2.1`` both levels
-  needed a second round.
+  from -8.6 ps to +4.2 ps; in run ``2026-12-22-release-2.1`` each level
+  needed one round of repair, which the next extraction found clean.
 
 The largest class left at the top is from input ports, 362 buffers at 189
 ends: the port budgets give each input a minimum delay of 0 from the
