@@ -78,6 +78,9 @@ class Report:
         if len(faults) > 10:
             self.faults.append(f"{name}: and {len(faults) - 10} more")
 
+    def note(self, name, detail):
+        self.rows.append((name, "-", detail))
+
     def show(self):
         for name, state, detail in self.rows:
             print(f"{name:<18}{state:<6}{detail}")
@@ -109,11 +112,8 @@ def check_side(report, name, boxes, die, patterns, side, half=None):
     report.add(name, faults, f"{len(pins)} pins ({' '.join(patterns)}) on {where}")
 
 
-def slice_level(args, layout, boxes, sizes):
-    report = Report()
-    check_aspect(report, layout, args.aspect, args.aspect_tolerance, upright=True)
-
-    # UTILIZATION
+def utilization_of(args, layout, sizes):
+    """The core as the rows span it, its area, and the area of every placed instance but fill and decap."""
     # Fill and decoupling cells are left out, so the placed and the final DEF give the same measure.
     heights = site_heights(args.lefs)
     rows = layout.rows
@@ -123,6 +123,14 @@ def slice_level(args, layout, boxes, sizes):
     core_area = layout.microns(core[2] - core[0]) * layout.microns(core[3] - core[1])
     used = sum(sizes[master][0] * sizes[master][1] for master, place in layout.components.values()
                if place is not None and not master.startswith(PHYSICAL_FILL))
+    return core, core_area, used
+
+
+def slice_level(args, layout, boxes, sizes):
+    report = Report()
+    check_aspect(report, layout, args.aspect, args.aspect_tolerance, upright=True)
+
+    core, core_area, used = utilization_of(args, layout, sizes)
     utilization = used / core_area
     low, high = args.utilization + args.utilization_band[0], args.utilization + args.utilization_band[1]
     faults = [] if low <= utilization <= high else [f"{100 * utilization:.1f}% is not within {100 * low:.0f}% "
@@ -151,6 +159,25 @@ def top_level(args, layout, boxes, sizes):
         if east[1] >= west[3] or west[1] >= east[3]:
             faults.append(f"{west_name} and {east_name} do not stand side by side")
     report.add("channels", faults, f"{len(slices)} slices, channels {' '.join(f'{gap:.3f}' for gap in gaps)} um")
+
+    # UTILIZATION
+    # The top has no target of its own: the core's share and the band's cell density are reported.
+    core, core_area, used = utilization_of(args, layout, sizes)
+    report.note("utilization", f"{100 * used / core_area:.1f}% of a {layout.microns(core[2] - core[0]):.3f} x "
+                f"{layout.microns(core[3] - core[1]):.3f} um core, slices and macros included")
+    if slices:
+        band_top = min(box[1] for box, _ in slices)
+        heights = site_heights(args.lefs)
+        rows = sum(layout.microns(x1 - x0) * heights[site] for x0, y0, x1, site in layout.rows if y0 < band_top)
+        cells = 0.0
+        for master, place in layout.components.values():
+            if place is None or master.startswith(PHYSICAL_FILL) or master == args.slice_master:
+                continue
+            box = box_of((master, place), sizes, layout.units)
+            if box[3] <= band_top and box[3] - box[1] <= round(max(heights.values()) * layout.units):
+                cells += sizes[master][0] * sizes[master][1]
+        report.note("band density", f"{100 * cells / rows:.1f}% of {rows:.0f} um2 of rows below the slices "
+                    f"({layout.microns(band_top - core[1]):.3f} um), cells and taps")
 
     # PINS
     check_side(report, "west pins", boxes, layout.die, args.west, "west")

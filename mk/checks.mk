@@ -21,12 +21,11 @@ TOP_WEST_PINS      := 'desc_*' 'apb_*' pclk presetn
 TOP_EAST_PINS      := 'vrd_*'
 TOP_SCAN_PINS      := 'scan_*'
 
-# An outline passes within 5% of its ratio. Utilization may lie from 2 points below to 8 above the target: the
-# clock tree and repair add cells after placement, and the outline stays as released while release 2.1 places
-# about 5,200 fewer cells in each slice than release 2.0.1 (52.6% against 54.3%). The clock pin must lie within
+# An outline passes within 5% of its ratio. Utilization may lie from 1 point below to 8 above the target, as in
+# the floorplan check, because the clock tree and repair add cells after placement. The clock pin must lie within
 # 10 um of the corner, measured along the edges.
 ASPECT_TOLERANCE   := 0.05
-UTILIZATION_BAND   := -0.02 0.08
+UTILIZATION_BAND   := -0.01 0.08
 CLOCK_CORNER_UM    := 10
 
 SCAN_SHIFT = python3 checks/scan_shift.py --kit-cells $(KIT_CELL_MODELS) --models $(SLICE_MODELS) \
@@ -70,6 +69,18 @@ check-outline:
 	@mkdir -p $(CHECKS_REPORTS)
 	{ $(SLICE_OUTLINE) --def $(SLICE_CHECK_DEF); slice=$$?; $(TOP_OUTLINE) --def $(TOP_CHECK_DEF); \
 	  exit $$(( slice || $$? )); } 2>&1 | tee $(CHECKS_REPORTS)/outline.rpt
+
+# FLOORPLAN FIGURES
+# The routed levels' areas, densities and worst wiring cuts, from which the implementation plan sizes the outlines.
+FLOORPLAN_FIGURES = python3 flow/reports/floorplan_figures.py --tech-lef $(TECH_LEF)
+
+.PHONY: floorplan-figures
+floorplan-figures: $(SLICE_CHECK_DEF) $(TOP_CHECK_DEF)
+	@mkdir -p $(CHECKS_REPORTS)
+	{ $(FLOORPLAN_FIGURES) slice --def $(SLICE_CHECK_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) --utilization $(SLICE_UTILIZATION) \
+	    --aspect $(SLICE_ASPECT) && \
+	  $(FLOORPLAN_FIGURES) top --def $(TOP_CHECK_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
+	    --slice-master $(SLICE); } 2>&1 | tee $(CHECKS_REPORTS)/floorplan_figures.rpt; exit $${PIPESTATUS[0]}
 
 # SELF-TEST
 # Each check is run on a broken copy of its input and must fail with the message that names the fault.
