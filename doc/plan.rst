@@ -476,35 +476,72 @@ names, because the platform's models OR their writes.
 Floorplan
 ---------
 
-Slice. The outline was first sized from the first synthesis of the slice
-(16,979 cells, 3,245 um2 of standard cells, run
-``2026-12-20-slice-first-place``): with scan flops and taps the cells came
-to about 3,860 um2, the six macros take 7,022 um2, and 54% at 1.5:1 gave a
-core of 115.9 x 173.9 um. The routed slice then reached 57.3%, because the
-clock tree, port buffers and hold buffers add about 1.1 points and the RTL
-grew by about 1,400 cells. We resized the core from the routed cell area
-(about 4,680 um2 of cells and taps, run ``2026-12-20-slice-route-signoff``):
+Both outlines were sized for release 1.0 and kept through release 2.1,
+which places about 5,200 fewer cells in each slice and about 2,400 fewer at
+the top (section Sizes). Release 3.0 sizes them again from release 2.1's
+routed layouts (run ``2026-12-22-release-2.1``), before any new layout.
+``make floorplan-figures`` reads the routed DEFs with
+``flow/reports/floorplan_figures.py`` and prints every area, density and
+wire count used below. The routing layers' pitches are 0.036 um on M2 and
+M3, 0.048 um on M4 and M5 and 0.064 um on M6 and M7, with M2, M4 and M6
+horizontal. Rows are 0.27 um high on sites of 0.054 um.
+
+Slice
+~~~~~
+
+The core is the area that gives the specification's 54% at 1.5:1 with
+release 2.1's routed cells, taps and macros, rounded to whole sites
+(2,194) and rows (658). The die adds 1.08 um on the west, east and north
+sides and 2.16 um on the south side, as before.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
-   * - routed cells and taps
-     - 4,604 um2
+     - release 2.1, routed
+     - release 3.0, derived
+   * - placed cells
+     - 20,449 cells, 4,271.8 um2
+     - the same
+   * - taps
+     - 2,460, 71.7 um2
+     - the same
    * - macros
-     - 7,022 um2
+     - 7,022.4 um2
+     - the same
    * - core
-     - 119.988 x 180.09 um (21,609 um2), 1.50:1
+     - 119.988 x 180.09 um (21,608.6 um2), 1.501:1
+     - 118.476 x 177.66 um (21,048.4 um2), 1.500:1
    * - die
-     - 122.148 x 183.33 um (22,393 um2)
-   * - utilization of the routed slice
-     - 54.1%
+     - 122.148 x 183.33 um (22,393.4 um2)
+     - 120.636 x 180.90 um (21,823.1 um2)
+   * - utilization
+     - 52.6%
+     - 54.0%
 
-Release 2.1 places about 5,200 fewer cells in each slice (section Sizes)
-in the same core: sign-off reads 52.6% in run ``2026-12-22-release-2.1``,
-1.4 points under the specification's 54%. The outline stays as released,
-so that the footprint handed to integration is unchanged.
+The macros still fit the smaller core:
+
+* The key columns need 84.24 um for the odd bank (its 84 um rounded up to
+  the 2.16 um grid) and 84 um for the even bank above it, 168.24 um from
+  the core's south edge, 9.4 um under the core's height. The columns leave 85.02 um between
+  them.
+* The metadata pair stands at the middle of the north edge, 33.51 um wide
+  with its gap and 42 um high, its origin on the 2.16 um grid below the
+  edge, so it lies between the columns and clear of them.
+* The 457 ports on the south edge stand between the key columns' row
+  halos, on 77.0 um of M5 (1,604 tracks): about 3.5 tracks a pin, against
+  3.6 in release 2.1.
+
+The slice's grid keeps its layers and pitches: M5 and M6 straps every
+5.4 um, M7 every 10.8 um and the M8 pins every 21.6 um. From 4 um above the
+core's south edge, as before, the nine M8 pairs would no longer fit the
+shorter die, and the northmost VSS strap would be dropped, leaving the
+north rows 20 um from a VSS strap on one side only. The pairs therefore
+start 1.6 um above the core's south edge, so that all nine fit and every
+row has a strap of each rail within 10.8 um, as in release 2.1. The slice
+then draws the same power from 2.6% less core through the same straps,
+and its drop was 0.65% of its 1.0% share in release 2.1, so we expect
+about 0.7%.
 
 * The way-0 key macros form a column on the west edge, mirrored so their
   pins face east, and the way-1 key macros a column on the east edge with
@@ -519,17 +556,119 @@ so that the footprint handed to integration is unchanged.
 * Macro origins sit on a 2.16 um grid so that rows and the macros' M4 pins
   land on their tracks. Rows stop 4 um short of the macros' sides.
 
-Top. The die is 570.024 x 228.69 um (130,359 um2, 2.49:1).
+Top
+~~~
 
-* The four slices stand in a row at y = 43.2 um along the north edge, west
-  to east, at x = 2.16, 130.90, 259.63 and 388.37 um, with 6.59 um
-  channels between them.
-* A band 41.0 um high along the south edge holds the ingress and hash at
-  its west end, the dispatch units below their slices, the walker and the
-  merge at its east end.
-* The eight node macros stand in two columns of four at the east edge (bank
-  0 at x = 530.06 um, bank 1 at x = 551.12 um), with a 19.5 um strip of rows
-  between slice 3 and the node memory for the read path.
+The top's die follows from the slice, the band below the slices, the
+read-path strip and the node memory. Slice origins sit on 0.432 um steps,
+the least that keeps the rows and the slices' M3 and M5 pins on their
+grids, and node macro origins on 2.16 um steps in y.
+
+The band holds the top's logic, and its cells are few for its area: in
+release 2.1 it held 13,253 cells and taps of 2,429 um2 in 21,562 um2 of
+rows, a density of 11.3%. (The band's rows here are every row below the
+slices' south edge, so they include the rows east of slice 3 up to that
+edge.) Its height is set by the buses along it rather
+than by its cells, because the dispatch registers stand below their slices
+and carry the lookups from the hash at the west end and the verdicts and
+requests to the merge at the east end. The worst vertical cut of release
+2.1's band (x = 360 um, under slice 2's east end) is crossed by 1,080
+nets: 464 wires on 900 M4 tracks (52%), 379 on 675 M6 tracks (56%) and 256
+on M2, which the cells' pins crowd. That cut also held the top's only
+global-route overflow. We set the band's density to 14%, at which the same
+cut keeps a third of its M4 and M6 tracks free for the router's detours
+and pin access:
+
+* 2,429 um2 at 14% need 17,350 um2 of rows, 31.0 um of rows across the
+  core's 560.52 um width.
+* The rows stop 3.24 um under the slices, and the band's height is a
+  multiple of 2.16 um, which keeps the slices on their grid. The least such
+  height that stays at 14% or under is 34.56 um (31.32 um of rows, 13.8%),
+  against 41.04 um. The next step down, 32.40 um, gives 14.9%.
+* The worst cut then has 765 M4 and 574 M6 tracks: 61% and 66% used by
+  release 2.1's wires. At 16% the band would be 30.24 um, and M6 would
+  reach 75% at that cut.
+
+The strip between slice 3 and the node memory is 19.44 um wide (19.55 um
+between the macros in release 2.1) and held 216 um2 of cells and taps in
+2,808 um2 of rows (7.7%). Its worst horizontal cut (y = 48 um, just above
+the band) carried 352 nets: 161 wires on 543 M3 tracks, 136 on 407 M5
+tracks and 66 on 305 M7 tracks. At the band's density its cells would need
+8.6 um of row width, a strip of 12.96 um, and its wiring would still fit
+(44%, 49% and 32% of the tracks). We laid the top out that way first, in a
+development build, and the strip is kept at 19.44 um because of what that
+showed. The strip holds the walker's registers in front of the node
+memory, and in the narrower strip they spread further up beside the
+slices. The leaves of the east register tap then centred 18 ps later at
+SS in the 1 GHz grade (487.8 ps against 469.3 ps with the strip at 19.44
+um), and since every tap is balanced to the latest one, the whole tree
+arrived 18 ps later. The reset's bound to its synchronizer ignores the
+capture clock's latency while its hold check does not, so its window
+shrinks by that lateness, and at 1 GHz it missed hold at SS by 2.4 ps.
+Keeping the strip gives back 6.48 um of width, 1.1% of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0, derived
+   * - slices, x (um)
+     - 2.16, 130.90, 259.63, 388.37
+     - 2.16, 129.60, 257.04, 384.48
+   * - slices, y (um)
+     - 43.20
+     - 36.72
+   * - channels
+     - 6.588 um
+     - 6.804 um (at most 12 um)
+   * - band
+     - 41.04 um, 11.3% density
+     - 34.56 um, 14.0%
+   * - read-path strip
+     - 19.44 um
+     - 19.44 um
+   * - node columns, x (um)
+     - 530.06 and 551.12
+     - 524.88 and 545.94
+   * - lowest node macro, y (um)
+     - 54.00
+     - 45.36
+   * - core
+     - 565.704 x 224.37 um
+     - 560.52 x 215.46 um
+   * - die
+     - 570.024 x 228.69 um (130,359 um2), 2.493:1
+     - 564.84 x 219.78 um (124,141 um2), 2.570:1
+   * - utilization, slices and macros included
+     - 77.1%
+     - about 79%
+
+The die is 4.8% smaller, and every edge still holds its pins:
+
+* The west edge carries 238 pins on M4 (the descriptor and APB ports,
+  ``pclk``, ``presetn`` and ``rst_n``) between 4.16 um, above ``clk``, and
+  the band's rows' top at 33.48 um: 611 tracks, 2.6 tracks a pin (3.1 in
+  release 2.1). The east edge carries the 42 verdict
+  pins in the band, and the south edge the 41 scan pins in its west half.
+* The trunk runs along the band's south edge. Slice 3's clock pin moves
+  from (450.4, 43.2) to (445.8, 36.7) um, so the path from ``clk`` at the
+  south-west corner to the far slice is 480 um long in x and y, 11 um
+  shorter than before.
+* The top's grid keeps its layers and pitches: M5 and M6 every 5.4 um, M7
+  and M8 every 10.8 um and M9 every 21.6 um, on which the slices' M8 pins
+  land (five or six M9 pairs over each slice). The top draws the same
+  power on 4.8% less area, and its drop was 1.11% of its 2.0% share in
+  release 2.1. We expect up to about 1.2%, so the two levels stay well
+  inside the specification's 3% together.
+
+* The four slices stand in a row along the north edge, west to east.
+* The band along the south edge holds the ingress and hash at its west end,
+  the dispatch units below their slices, the walker and the merge at its
+  east end.
+* The eight node macros stand in two columns of four at the east edge,
+  bank 0 west and bank 1 east, with the strip of rows between slice 3 and
+  the node memory for the read path.
 * Descriptor, APB, reset and ``pclk`` pins are on the west edge, verdict
   pins on the east edge, ``clk`` at the south end of the west edge, and the
   scan pins on the south edge in its west half.
@@ -731,8 +870,9 @@ against +143 ps (final timing). The top's worst hold at FF is +1.5 ps at
 sign-off (+10.4 ps before), on a scan input. Flat timing reads hold across
 a slice's edge at +16.3 ps at worst. The slice's layout did not change.
 
-The slice's guard costs 592 hold buffers in each slice (34 um2,
-utilization 54.1% to 54.3%) and no setup slack.
+When it was set, in release 1.0.1, the slice's guard cost 592 hold
+buffers in each slice (34 um2, utilization 54.1% to 54.3%) and no setup
+slack.
 
 Protocol models
 ---------------
@@ -784,7 +924,10 @@ RTL change needs a reason from a report, a review finding or a failing
 test, and the planned functional change is made as an ECO on the routed
 databases.
 
-The runs support these outlines, which are frozen with the RTL:
+The runs supported these outlines, which were frozen with the RTL and
+kept until release 2.1. Release 3.0 sizes both again for the smaller
+layouts that release 2.1 places (section Floorplan) and keeps the RTL as
+frozen:
 
 .. list-table::
    :header-rows: 1
@@ -795,17 +938,29 @@ The runs support these outlines, which are frozen with the RTL:
      - die area (um2)
      - aspect
      - utilization
-   * - ``sgc_slice``
+   * - ``sgc_slice``, releases 1.0 to 2.1
      - 119.988 x 180.09
      - 122.148 x 183.33
      - 22,393
      - 1.50:1
-     - 54.1% routed
-   * - ``sgc_top``
+     - 54.1% routed (release 1.0)
+   * - ``sgc_top``, releases 1.0 to 2.1
      - 565.704 x 224.37
      - 570.024 x 228.69
      - 130,359
      - 2.49:1
+     - with the slices as macros
+   * - ``sgc_slice``, release 3.0
+     - 118.476 x 177.66
+     - 120.636 x 180.90
+     - 21,823
+     - 1.50:1
+     - 54.0% routed
+   * - ``sgc_top``, release 3.0
+     - 560.52 x 215.46
+     - 564.84 x 219.78
+     - 124,141
+     - 2.57:1
      - with the slices as macros
 
 Revision 1.1
@@ -875,7 +1030,10 @@ clock, beside the 800 MHz block of release 1.0.1, which stays as it is.
 The grade takes revision 1.1's function (the frozen RTL with the patches
 in ``eco/``) through the whole flow from synthesis. It is the same
 design: four slices, 32 macros, ``REQ_DEPTH`` = 12, full scan and clock
-gating, in the same outline and footprint. ``mk/grade.mk`` runs the base's
+gating, in the same outline and footprint as the base, which release 3.0
+sized again (section Floorplan), so that the grade is laid out on release
+3.0's outlines and its footprint is compared with release 3.0's top.
+``mk/grade.mk`` runs the base's
 rules in a second make on the patched RTL, with the grade's constraints
 (``constraints/*_1ghz.*.sdc``) and settings (``flow/slice_1ghz`` and
 ``flow/top_1ghz``, which read the base's settings and change only the
@@ -980,9 +1138,9 @@ What the grade changed
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing in the floorplan, the clock or the RTL. The first run of the
-present flow at 1.0 ns (run ``2026-12-21-grade-1ghz``) met setup and hold
-at both levels at global route, and through sign-off, on the present
-floorplan. The estimate from the release's figures (a slice about 27 ps
+flow at 1.0 ns (run ``2026-12-21-grade-1ghz``) met setup and hold at both
+levels at global route, and through sign-off, on the outlines of releases
+1.0 to 2.1. The estimate from the release's figures (a slice about 27 ps
 short and the top's core about 87 ps short) took the release's path
 delays as fixed. At 1.25 ns synthesis and repair stop once a path meets;
 at 1.0 ns they map and size the same logic for the shorter period. The fixes that

@@ -1,8 +1,8 @@
 # OUTLINE
-# Sized for 54% of the core at 1.5:1 from the routed slice's cells, macros and taps (about 11,700 um2), since the
-# tree, port and hold buffers add 1.1 points to what synthesis gives.
-set core_width 119.988
-set core_height 180.09
+# Sized for 54% of the core at 1.5:1 from the routed slice's cells, taps and macros (11,366 um2), since the
+# tree, port and hold buffers add to what synthesis gives.
+set core_width 118.476
+set core_height 177.66
 set core_margin 1.08
 set core_margin_south 2.16
 set place_site asap7sc7p5t

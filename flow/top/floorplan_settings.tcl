@@ -6,7 +6,7 @@ set core_margin_south $core_margin
 set place_site asap7sc7p5t
 set slice_master sgc_slice
 set node_master fakeram_256x64
-set band_height 41.04          ;# core south edge to the slices
+set band_height 34.56          ;# core south edge to the slices
 set slice_channel 6.48         ;# between neighbouring slices
 set node_front 19.44           ;# slice 3 to the west node column, rows for the read path
 set node_gap 4.32              ;# between the node columns, pins of the east column
