@@ -84,13 +84,12 @@ reason = "the interface specification, section APB port and registers, ignores p
 # The ECO is judged against the routed base top. The clock tree gains the enable register and its two
 # synchronizer flops on existing leaves. The removed cells are the gates of the replaced cones (the CTRL read
 # data and its inverters) and the tie cells that held the slices' cfg_spare low. The names follow the base
-# layout of release 2.1; release 2.0.1's update also buffered an input port again and moved one gate.
+# layout of release 3.0.
 [frozen]
 start = "build/sgc_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_apb.ctrl_fast_path$_DFFE_PP_", "u_fast_path_sync.first_stage$_DFF_P_", "u_fast_path_sync.second_stage$_DFF_P_",
-  "_12161_", "_12162_", "_15894_", "rebuffer20543", "rebuffer20544", "u_slice0_17839", "u_slice1_17837",
-  "u_slice3_17838"]
+  "_12636_", "_12637_", "_15906_", "rebuffer20183", "rebuffer20184", "u_slice0_17173", "u_slice2_17172", "u_slice3_17174"]
 reason = "revision 1.1 adds the fast path enable and its synchronizer on existing clock leaves, and replaces the logic cones of the outputs whose function changed; every other cell keeps its place"
 
 [[goal]]
