@@ -107,7 +107,10 @@ proc unfeed_clock_pin {term buffers} {
 # pin, through two buffers (one beside the tree buffer, one at the pin). The long wire to the macro then costs
 # no more than the tree's lower levels. Of the levels up to max_levels, the one is kept that clocks the macro
 # closest to lead ahead of the registers on that leaf, which saves hold buffers on the macro's inputs.
-proc attach_macro_clocks {detached clock_port master lead max_levels} {
+# With leaves set to capture, only the leaves that clock registers fed by the macro's outputs are candidates,
+# and of them the one whose register the clock reaches first: the macro then leads the earliest register that
+# captures its read data, and joins that register's tap, whose later balancing moves both together.
+proc attach_macro_clocks {detached clock_port master lead max_levels {leaves_of nearest}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set leaves {}
@@ -134,14 +137,25 @@ proc attach_macro_clocks {detached clock_port master lead max_levels} {
     set inst [$block findInst $inst_name]
     set term [$inst findITerm $term_name]
     lassign [term_centre $term] x y
+    set candidates $leaves
+    if {$leaves_of eq "capture"} {
+      set candidates [capture_leaves $inst $leaves]
+      puts "clock: $inst_name has [llength $candidates] leaves that clock registers of its outputs"
+    } elseif {$leaves_of ne "nearest"} {
+      error "attach_macro_clocks: leaves must be nearest or capture, not '$leaves_of'"
+    }
     set nearest ""
     set best 0
-    foreach leaf $leaves {
-      lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
+    foreach leaf $candidates {
+      if {$leaves_of eq "capture"} {
+        set measure [clock_arrival [lindex $leaf 1]]
+      } else {
+        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+        set measure [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      }
+      if {$nearest eq "" || $measure < $best} {
         set nearest $leaf
-        set best $distance
+        set best $measure
       }
     }
     lassign $nearest source register
@@ -166,6 +180,38 @@ proc attach_macro_clocks {detached clock_port master lead max_levels} {
     puts "clock: $inst_name/$term_name is fed from the input of [$chosen getName]"
   }
   estimate_parasitics -placement
+}
+
+# The leaves, of those given as {driver register}, whose registers capture the outputs of a macro, each with
+# one such register.
+proc capture_leaves {inst leaves} {
+  set outputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend outputs [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  set captured [dict create]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set register [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$register eq "NULL" || ![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
+    set clock [$register findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      dict set captured [[$clock getNet] getName] $clock
+    }
+  }
+  set found {}
+  foreach leaf $leaves {
+    lassign $leaf driver register
+    set net [[[$driver findITerm Y] getNet] getName]
+    if {[dict exists $captured $net]} {
+      lappend found [list $driver [dict get $captured $net]]
+    }
+  }
+  if {![llength $found]} {
+    error "no leaf of the register tree clocks a register fed by [$inst getName]"
+  }
+  return $found
 }
 
 # HOLD GUARD

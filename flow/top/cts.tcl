@@ -64,7 +64,8 @@ estimate_parasitics -placement
 # BALANCE
 # The leaves within each tap first, then the node memory clocks join the walker's leaves, then the taps.
 balance_leaves $tap_nets $leaf_delay_buffer $delay_buffer $balance_tolerance -placement
-attach_macro_clocks $node_pins $clock_port $macro_clock_buffer $macro_clock_lead $macro_clock_levels
+attach_macro_clocks $node_pins $clock_port $macro_clock_buffer $macro_clock_lead $macro_clock_levels \
+  $macro_clock_leaves
 balance_taps $delay_buffer $balance_tolerance -placement
 detailed_placement
 estimate_parasitics -placement

@@ -22,7 +22,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set trunk_y 6.0                ;# um, row of the trunk buffers
 set trunk_stretch 65.0         ;# um, longest stretch between trunk buffers
-set register_tap_y 21.0        ;# um, middle of the band
+set register_tap_y 18.0        ;# um, middle of the band
 set trunk_layers M6-M7
 set trunk_ndr_layers {M6 M7}
 
@@ -39,6 +39,10 @@ set balance_tolerance 10       ;# ps, half a delay buffer
 set node_macros fakeram_256x64
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_lead 10
+# Each node macro hangs on a leaf of the registers that capture its read data, not on the leaf nearest its
+# clock pin. On the nearest leaf the taps' balancing moved the macros up to 60 ps behind those registers, which
+# the read path to the walker paid for at 1 GHz.
+set macro_clock_leaves capture
 set macro_clock_levels 4
 
 # REPAIR
