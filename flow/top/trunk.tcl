@@ -249,9 +249,12 @@ proc tap_spans {} {
   return $spans
 }
 
-# The leaf groups below a tap: each clock gate with the registers behind it, the registers that one buffer
-# of the tree drives directly, and each macro. A group is {pins sinks}, where pins are the clock inputs that
-# a delay buffer for the group would drive.
+# The leaf groups below a tap: each clock gate with the registers behind it and the registers that one
+# buffer of the tree drives directly. A group is {pins sinks}, where pins are the clock inputs that a delay
+# buffer for the group would drive. The node macros form no group: attach_macro_clocks aims each one ahead of
+# the registers that capture its read data, and as a group of its own the route's balancing delayed it to the
+# latest registers of its tap, which undid that lead (at 1 GHz the macros were the clock's latest sinks after
+# global route, and the read path to the walker missed by 19 ps at SS).
 proc leaf_groups {net} {
   set groups {}
   set pending [list $net]
@@ -269,8 +272,6 @@ proc leaf_groups {net} {
         lappend groups [list [list $term] [clock_sinks [[$inst findITerm GCLK] getNet]]]
       } elseif {[regexp {^(SDF|DFF)} $master]} {
         lappend registers $term
-      } elseif {[[$inst getMaster] isBlock]} {
-        lappend groups [list [list $term] [list $term]]
       }
     }
     if {[llength $registers]} {
