@@ -86,6 +86,9 @@ read_sdc_strict $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 # REPAIR
+if {[llength $repair_barred]} {
+  set_dont_use $repair_barred
+}
 repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_buffers

@@ -52,6 +52,9 @@ set cts_setup_margin 0
 set cts_hold_margin 0
 # The delay cells are barred with the other low-drive cells, and freed here for hold repair alone.
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Masters barred from the repair of the tree's and the route's stages, from the repair on to the stage's end;
+# the clock tree, inserted before, is not touched. None in the base.
+set repair_barred {}
 
 # SCAN ORDER
 # Once the tree stands each chain goes leaf by leaf. From one leaf it goes on to the nearest, unless another

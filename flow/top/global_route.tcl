@@ -49,6 +49,9 @@ read_sdc_strict $::env(SDC_FUNC)
 estimate_parasitics -global_routing
 
 # REPAIR
+if {[llength $repair_barred]} {
+  set_dont_use $repair_barred
+}
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 unset_dont_use $hold_buffers
