@@ -49,6 +49,27 @@ set middle [expr {($core_west + $core_east) / 2}]
 set meta_west_x [expr {$core_west + [snap_down [expr {$middle - $meta_width - $core_west}] 0.054]}]
 set meta_east_x [expr {$core_west + [snap_up [expr {$meta_west_x + $meta_width + $macro_gap - $core_west}] 0.054]}]
 set meta_y [snap_down [expr {$core_north - $meta_height}] $macro_grid]
+# Each macro's pin edge (the west edge of the even one, the east edge of the odd one, which faces east) keeps
+# clear of the core grid's M5 straps, whose via stacks put M4 beside the pins' access wires: the pair steps
+# west one site at a time until both edges are far enough from every strap.
+proc strap_distance {x} {
+  set distance $::m5_strap_pitch
+  foreach centre [list $::m5_strap_offset [expr {$::m5_strap_offset + $::m5_strap_width + $::m5_strap_spacing}]] {
+    set phase [expr {fmod($x - $::core_west - $centre + 10 * $::m5_strap_pitch, $::m5_strap_pitch)}]
+    set distance [expr {min($distance, $phase, $::m5_strap_pitch - $phase)}]
+  }
+  return $distance
+}
+for {set step 0} {[strap_distance $meta_west_x] < $pin_strap_clearance ||
+    [strap_distance [expr {$meta_east_x + $meta_width}]] < $pin_strap_clearance} {incr step} {
+  if {$step == 40} {
+    error "the metadata pair finds no place whose pin edges clear the M5 straps"
+  }
+  set meta_west_x [expr {$meta_west_x - 0.054}]
+  set meta_east_x [expr {$meta_east_x - 0.054}]
+}
+puts [format "floorplan: metadata pair at %.3f and %.3f um, stepped %d sites west, pin edges %.3f and %.3f um from the M5 straps" \
+  $meta_west_x $meta_east_x $step [strap_distance $meta_west_x] [strap_distance [expr {$meta_east_x + $meta_width}]]]
 
 place_fixed_macro [find_macro $meta_master $meta_even] $meta_west_x $meta_y $meta_even_orientation
 place_fixed_macro [find_macro $meta_master $meta_odd] $meta_east_x $meta_y $meta_odd_orientation

@@ -32,6 +32,15 @@ set meta_even_orientation R0
 set meta_odd_orientation MY
 # The metadata pair stands at least one M4 spacing apart, since their M4 obstructions fill the macros.
 set macro_gap 0.048
+# The core grid's M5 straps (pdn.tcl): a VDD and a VSS strap every pitch, the first centred at the core's
+# west edge plus the offset. Each metadata macro's pin edge stands at least the clearance from every strap's
+# centre: at 0.112 um, in the first layout on release 3.0's outline, a strap's via stack left M4 36 nm from
+# the access wires of eight pins.
+set m5_strap_offset 0.3
+set m5_strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set pin_strap_clearance 0.5
 # Rows stop 4 um short of the macros' sides, which keeps cells clear of the pin escapes on the pin edges.
 set macro_row_halo_x 4.0
 set macro_row_halo_y 0.54
