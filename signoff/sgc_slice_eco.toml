@@ -46,13 +46,14 @@ stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
 
 # The ECO is judged against the routed base slice. The clock tree gains the register of cfg_spare on an
-# existing leaf. The removed cells are the gates of the replaced cones and the hold buffer of the unread
-# cfg_spare input, which the new register replaces. The names follow the base layout of release 3.0.
+# existing leaf. The removed cells are the gates of the replaced cones, the hold buffer that padded one of
+# them, and the buffer of the unread cfg_spare input, which the new register replaces. The names follow the
+# base layout of release 3.0.
 [frozen]
 start = "build/sgc_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["fast_path_enable$_DFF_P_", "_25749_", "_26878_", "_29328_", "_29329_", "input5654", "_25330_"]
-reason = "revision 1.1 adds the register of cfg_spare to an existing clock leaf, and replaces the logic cones of the registers whose function changed; the repair widens one inverter of a changed cone (_25330_), which legalization moves; every other cell keeps its place"
+except = ["fast_path_enable$_DFF_P_", "_25749_", "_26878_", "_29328_", "_29329_", "input5687", "hold6927", "_23180_"]
+reason = "revision 1.1 adds the register of cfg_spare to an existing clock leaf, and replaces the logic cones of the registers whose function changed; the repair widens one inverter of a changed cone (_23180_), which legalization moves; every other cell keeps its place"
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -89,7 +89,7 @@ reason = "the interface specification, section APB port and registers, ignores p
 start = "build/sgc_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_apb.ctrl_fast_path$_DFFE_PP_", "u_fast_path_sync.first_stage$_DFF_P_", "u_fast_path_sync.second_stage$_DFF_P_",
-  "_12636_", "_12637_", "_15906_", "rebuffer20183", "rebuffer20184", "u_slice0_17173", "u_slice2_17172", "u_slice3_17174"]
+  "_12282_", "_12283_", "_15908_", "rebuffer20168", "rebuffer20169", "u_slice0_17385", "u_slice1_17383", "u_slice3_17384"]
 reason = "revision 1.1 adds the fast path enable and its synchronizer on existing clock leaves, and replaces the logic cones of the outputs whose function changed; every other cell keeps its place"
 
 [[goal]]
