@@ -257,3 +257,91 @@ Each finding was fixed in the specification before the RTL patch.
      - The text says two commits.
      - revision 1.1 bench ``fast_path_resets`` (core reset with the bit
        set, then two commits)
+
+Review of the release 3.0 floorplan
+-----------------------------------
+
+Release 3.0 sizes both outlines again from release 2.1's routed layouts
+(implementation plan, section Floorplan). The derivation was reviewed by a
+reviewer who had no part in it and had only the interface specification
+and the implementation plan. It worked the pins per edge, the band's rows
+against its cells and the dispatch units, the channels and the strip, the
+slice's core, the straps and the drop split, and the clock's path to the
+far slice through the derivation as first written, and found the figures
+listed under "checked" in the run record consistent. These are the faults
+that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The slice's M8 pairs start 4 um above the core's south edge every
+       21.6 um. In the 177.66 um core the ninth pair no longer fits, so
+       one VSS strap is dropped and the north rows are fed from one side
+       over 21.6 um, which drops about four times as much as a span fed
+       from both ends. The expected 0.7% was scaled from release 2.1 by
+       area alone.
+     - moderate
+     - The M8 pairs start 1.6 um up, so all nine pairs (18 straps) fit
+       and every row has a strap of each rail within 10.8 um.
+     - run record ``2026-12-22-release-3.0`` (18 M8 straps, the slice's
+       IR drop at sign-off)
+   * - F2
+     - Section RTL freeze still gave the outlines of releases 1.0 to 2.1
+       as frozen with the RTL, beside the new ones in section Floorplan,
+       and the slice's 54.1% there is release 1.0's.
+     - moderate
+     - The table names the releases of each outline and has rows for
+       release 3.0. The RTL stays frozen.
+     - implementation plan, section RTL freeze
+   * - F3
+     - Section Clocking gave the trunk stops' and slice pins' arrivals of
+       the old floorplan as current. The new one moves the stops 0.8 to
+       8.5 um west and shortens each slice's delay chain by 6.48 um.
+     - minor
+     - The figures are restated from release 3.0's routed top.
+     - run record ``2026-12-22-release-3.0``; ``make top-flat-clock``
+   * - F4
+     - The west edge was said to carry 237 pins, which leaves out
+       ``pclk``. With it the edge carries 238 pins besides ``clk``, 2.57
+       tracks a pin.
+     - minor
+     - The plan counts 238 pins and names them.
+     - the project's outline check (``make check-outline``, west pins)
+   * - F5
+     - Release 2.1's band rows (21,562 um2) are 178 um2 more than the
+       core's width times the band's row height, so the two releases'
+       densities seemed measured differently.
+     - minor
+     - The plan says that the band's rows are every row below the slices,
+       those east of slice 3 included, as ``make floorplan-figures`` and
+       the outline check measure them for both releases.
+     - ``make floorplan-figures``; the outline check's band density
+   * - F6
+     - Section Hold margins gave the slice guard's cost of release 1.0.1
+       (592 hold buffers, 54.1% to 54.3%) in the present tense.
+     - minor
+     - The sentence names release 1.0.1.
+     - implementation plan, section Hold margins
+   * - F7
+     - Section Speed grade 2.0 called the old outline the present
+       floorplan and did not say whether the grade moves to the new one.
+     - minor
+     - The grade is laid out on release 3.0's outlines, and its footprint
+       is compared with release 3.0's top.
+     - ``make grade-footprint`` (the grade's footprint check against
+       release 3.0's top); run record ``2026-12-22-release-3.0``
+   * - F8
+     - The odd key bank's 84 um and the metadata pair's 42 um were said
+       to be on the 2.16 um grid, which they are not (38.89 and 19.44
+       steps).
+     - minor
+     - The text gives 84.24 um as the odd bank's height rounded up to the
+       grid, and puts the macros' origins on it.
+     - implementation plan, section Floorplan

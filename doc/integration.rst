@@ -2,9 +2,9 @@ Inula-SGC integration notes
 ===========================
 
 The chip carries two instances of ``sgc_top``, one for each 400 Gb/s port.
-Each is a hard block of 570.024 x 228.69 um, routed on M1 to M7 with its
+Each is a hard block of 564.84 x 219.78 um, routed on M1 to M7 with its
 supply grid on M8 and M9. It holds four copies of the hardened slice
-``sgc_slice`` (122.148 x 183.33 um, routed on M1 to M5). These notes give
+``sgc_slice`` (120.636 x 180.90 um, routed on M1 to M5). These notes give
 what chip integration needs beyond the Inula-SGC interface specification.
 
 Two revisions are delivered. Revision 1.0 is the block as frozen.
@@ -12,6 +12,45 @@ Revision 1.1 adds the pending fast path (see Revision 1.1 below) as a
 functional ECO on the routed layouts of revision 1.0, with the same
 outline, pins, pin order, macros and clock tree. Release 2.0 adds a 1 GHz
 speed grade of revision 1.1 in the same footprint (see Speed grade 2.0).
+
+Footprint
+---------
+
+Release 3.0 gives both levels a new, smaller footprint, which replaces
+release 2.1's (and 1.0's, which 2.1 kept): the outlines were sized again
+for the block as it places since release 2.1 (implementation plan, section
+Floorplan). The pins keep their sides, order, layers and shapes; only their
+positions along the edges move with the outline. Figures are from the
+routed DEFs of release 3.0 (run record ``2026-12-22-release-3.0``); the
+LEFs from ``make handoff`` carry them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - ``sgc_top``
+     - ``sgc_slice``
+   * - die
+     - 564.84 x 219.78 um (2.57:1), was 570.024 x 228.69 um
+     - 120.636 x 180.90 um (1.50:1), was 122.148 x 183.33 um
+   * - signal pins
+     - west edge: 239 pins on M4 (``clk``, ``pclk``, ``presetn``,
+       ``rst_n``, ``desc_*``, ``apb_*``) from 2.652 to 33.42 um above the
+       south-west corner; east edge: 42 ``vrd_*`` pins on M4 from 2.508 to
+       33.132 um; south edge: 41 ``scan_*`` pins on M5 from 15.372 to
+       269.244 um, in the west half
+     - south edge: 457 pins on M5 from 21.852 to 98.748 um
+   * - clock pin
+     - ``clk`` on M4, 2.64 um from the south-west corner
+     - ``clk`` on M5, 61.308 um along the south edge, among the 457
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M9: vertical straps 1.6 um wide in pairs
+       2.6 um apart, every 21.6 um across the die (26 pairs, the first
+       ``VDD`` 6.16 um from the west edge)
+     - ``VDD`` and ``VSS`` on M8: horizontal straps 1.6 um wide in pairs
+       2.6 um apart, every 21.6 um from 1.6 um above the core's south
+       edge (nine pairs), which the top's M9 straps land on
 
 Views
 -----
@@ -278,15 +317,15 @@ speed grade, laid out anew from synthesis. ``make handoff`` collects its
 views in ``build/handoff/2.0``, in the same files as the other revisions.
 The grade drops into the chip floorplan of the 800 MHz block:
 
-* The top's die (570.024 x 228.69 um), its 324 pins with their names,
+* The top's die (564.84 x 219.78 um), its 324 pins with their names,
   directions, layers (M4 and M5, supplies on M9), shapes and positions, and
   the clock pin (M4, 2.64 um from the south-west corner) equal release
-  1.0.1's. ``make grade-footprint`` compares the grade's DEF with the
+  3.0's top. ``make grade-footprint`` compares the grade's DEF with the
   released top's, and sign-off's ``frozen`` check compares ports, pins, pin
   order and outline.
 * The routing layers, the supply straps on M8 and M9 and the four slices
-  with the node memory inside the top are as in release 1.0.1. The slice
-  keeps its outline and pins.
+  with the node memory inside the top are placed as in release 3.0's top.
+  The slice has release 3.0's outline and pins.
 * The functions and registers are revision 1.1's, so software is as in
   Revision 1.1 above.
 

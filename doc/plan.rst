@@ -548,7 +548,14 @@ about 0.7%.
   their pins facing west. The odd bank is at the south edge and the even
   bank above it.
 * The two metadata macros stand back to back at the middle of the north
-  edge with their pins facing the key columns, one M4 spacing apart.
+  edge with their pins facing the key columns, one M4 spacing apart. Each
+  pin edge keeps 0.5 um from the centre of every M5 strap, and the pair
+  steps west one site at a time until both do. The first layout on the
+  new outline left the odd macro's pin edge 0.112 um from a strap, whose
+  via stack onto the macro's M4 supply rail came 36 nm from the access
+  wires of eight pins, which sign-off's DRC found at both tops; the pair
+  now stands 12 sites (0.648 um) west of the middle, its pin edges 1.650
+  and 0.536 um from the straps.
 * The loop logic is placed between the columns, at the centroid of the
   six pin edges.
 * All 457 ports are on the south edge on M5, from west to east: lookup,
@@ -683,8 +690,15 @@ strip, and four repeaters between them. Each stop feeds a delay chain to its
 slice pin and a register tap with a tree of its own. The nearer slice taps
 are delayed to match the far ones, the clock gates are moved to the middle
 of their registers, and the leaf groups are balanced again on the global
-routes. The node macros' clock pins hang on the register tree. ``pclk`` has
-a small tree of its own at the west end.
+routes. The node macros' clock pins hang on the register tree: each on a
+level above the leaf of the earliest register that captures its read data,
+chosen to lead that register by 10 ps (40 ps in the 1 GHz grade, whose
+read path from the node memory to the walker needs it). The macros form no
+leaf group of their own, so the balancing on the routes moves each with its
+tap and leaves its lead in place. Before release 3.0 a macro hung on the
+leaf nearest its pin and was balanced as a group of its own, which put it
+behind the registers that capture its data (by up to 60 ps at 1 GHz).
+``pclk`` has a small tree of its own at the west end.
 
 Across the hierarchy the insertion delay must be at most 600 ps and the
 skew at most 100 ps. We give the trunk up to 330 ps to the farthest slice
@@ -1133,6 +1147,21 @@ run, and its repair and port buffers in SLVT rose from 1,031 to 1,262, so
 its share rose from 11.3% to 14.9%. The budget was not changed. A top that needs more SLVT at 1 GHz now meets the budget
 first, and its closure would have to move repair to LVT or take the logic
 of its port paths in hand.
+
+Release 3.0 lays the grade out on the new outlines. Its first top there
+(development build, the released flow of release 2.1 with the new
+outline) held 2,808 SLVT cells of 15,354 (18.3%) and missed setup at SS by
+13.7 ps on the read path from the node memory to the walker. Two causes
+were found and fixed, the budget unchanged. The macros' clocks ended up
+behind the registers that capture their read data (section Clocking), so
+the setup repair spent SLVT on that path; and the repair of the tree's and
+the route's stages rebuffered long nets with SLVT buffers and inverters
+(1,439 such cells in the final netlist of a development build at 16.4%).
+The grade's top now rebuffers in LVT at those stages, and may still swap
+a gate to SLVT where a path needs it. It holds 1,043 SLVT cells of 15,926
+(6.5%), about 490 of them in the clock tree, and its slice 551 of 20,820
+(2.6%), in the development build before the release 3.0 record; the run
+record gives the release run's figures.
 
 What the grade changed
 ~~~~~~~~~~~~~~~~~~~~~~
