@@ -17,7 +17,12 @@ LEAVES = "register to register, across leaves"
 MACRO = "into a macro's pins"
 INPUT = "from an input port"
 OUTPUT = "to an output port"
-CLASSES = [SCAN, ONE_LEAF, LEAVES, MACRO, INPUT, OUTPUT]
+BLOCK = "from a hardened block's output"
+CLASSES = [SCAN, ONE_LEAF, LEAVES, MACRO, INPUT, OUTPUT, BLOCK]
+
+# Hardened partitions that the top places as blocks; a path from one of their outputs starts on a register
+# inside the block, behind its own clock tree.
+BLOCKS = ("sgc_slice",)
 
 REGISTERS = ("SDF", "DFF", "ICG")
 
@@ -55,6 +60,10 @@ def classify(end_pin, fields):
         return OUTPUT
     if start_master == "port":
         return INPUT
+    if start_master in BLOCKS:
+        if not end_master.startswith(REGISTERS) or pin == "SI":
+            raise ReportError(f"{end_pin}: end of a path from block {start} is a {end_master}")
+        return BLOCK
     if not start_master.startswith(REGISTERS) and not start_master.startswith("fakeram"):
         raise ReportError(f"{end_pin}: start {start} is a {start_master}")
     if end_master.startswith("fakeram"):
