@@ -305,7 +305,9 @@ that it showed.
        the old floorplan as current. The new one moves the stops 0.8 to
        8.5 um west and shortens each slice's delay chain by 6.48 um.
      - minor
-     - The figures are restated from release 3.0's routed top.
+     - The table gives release 3.0's figures beside the first
+       floorplan's: slice pins, sinks and skew from the routed top, the
+       trunk stops marked as not measured.
      - run record ``2026-12-22-release-3.0``; ``make top-flat-clock``
    * - F4
      - The west edge was said to carry 237 pins, which leaves out

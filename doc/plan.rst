@@ -703,30 +703,39 @@ behind the registers that capture its data (by up to 60 ps at 1 GHz).
 Across the hierarchy the insertion delay must be at most 600 ps and the
 skew at most 100 ps. We give the trunk up to 330 ps to the farthest slice
 pin, each slice up to 220 ps inside, and any top sink at most 580 ps, so
-that 20 ps remain for the late derate. The routed design (run
-``2026-12-20-top-route-signoff``) measures, at SS:
+that 20 ps remain for the late derate. The routed design measures, at
+SS, on the first floorplan (run ``2026-12-20-top-route-signoff``) and on
+release 3.0's (run ``2026-12-22-release-3.0``, ``make top-flat-clock`` and
+the slice's sign-off):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - budget
-     - measured
+     - first floorplan
+     - release 3.0
    * - trunk stops, west to east
      -
      - 59, 112, 165, 219, 263 ps
+     - not measured
    * - slice clock pins
      - 330 ps
      - 289 to 300 ps
+     - 266.6 to 277.7 ps
    * - inside a slice (its own run)
      - 220 ps
      - 186 ps
+     - 188.4 ps
    * - all sinks, flat
      - 600 ps
      - 440 to 504 ps
+     - 407.9 to 484.5 ps (the node macros from 407.9 ps, the top's
+       registers from 421.2 ps, the slices' registers from 431.7 ps)
    * - skew, flat
      - 100 ps
      - 64 ps
+     - 76.6 ps, of which the node macros' lead is part
 
 Scan chains
 -----------
