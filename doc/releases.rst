@@ -14,6 +14,10 @@ unchecked.
      - figures from
      - run record
      - configurations signed off
+   * - 3.0
+     - ``d7b46e8``
+     - ``2026-12-22-release-3.0``
+     - recorded, all six ``SIGNOFF PASS`` with ``--record``; the release run is not yet made
    * - 2.1
      - ``61efed8``
      - ``2026-12-22-release-2.1``
@@ -42,6 +46,41 @@ commit carries its own flow, constraints and recorded figures
 (``runs/signoff.csv``), so the sign-off command's record check holds that
 release's run to that release's figures; the testbench and the lock are
 the same for every release from 2.0.1 on.
+
+Release 3.0
+-----------
+
+Release 3.0 is recorded (all six configurations ``SIGNOFF PASS`` with
+``--record`` in a development build) but its release run from a fresh
+clone has not been made yet. It gives both levels a new, smaller footprint, sized again for
+the block as it places since release 2.1 (implementation plan, section
+Floorplan; run record ``2026-12-22-release-3.0``). It replaces release
+2.1's footprint in the integration notes (section Footprint). The RTL, the
+testbench, the constraints and every limit, guard and budget are
+unchanged.
+
+* The slice's die is 120.636 x 180.90 um (was 122.148 x 183.33) at 54.0%
+  utilization; the top's die is 564.84 x 219.78 um (was 570.024 x 228.69),
+  with its band 34.56 um high instead of 41.04 um.
+* The slice's M8 supply pairs start 1.6 um above its core's south edge,
+  so that all nine fit the shorter die.
+* The slice's metadata macros keep their pin edges 0.5 um from the M5
+  straps, 12 sites west of the middle of the north edge.
+* Each node macro's clock hangs on the leaf of the earliest register that
+  captures its read data, and keeps its lead through the clock balancing
+  on the routes (section Clocking).
+* The 1 GHz top's node macros lead by 40 ps, and its repair after
+  placement rebuffers in LVT, which brings its SLVT share from over its
+  15% budget to 6.5%.
+* The project's outline check is back to its band of 1 point below and 8
+  above the target and reports the utilization of every configuration.
+* Setup slack is spent: the slice's worst setup at SS is +55.2 ps instead
+  of +120.1 ps, revision 1.1's slice keeps +11.0 ps, and flat timing of
+  revision 1.1 +6.4 ps.
+
+Release 2.1 is built again from its commit, ``61efed8`` (its record run
+was made from that commit; ``06529ae`` adds the run record), as described
+above: its flow, outlines and recorded figures are all in that commit.
 
 Release 2.1
 -----------

@@ -175,3 +175,15 @@ the corner the run timed. Placement runs use ideal clocks.
      - 0
      - 0
      - 4,272 slice, 2,560 top
+   * - ``2026-12-22-release-3.0``
+     - slice, top, three revisions
+     - both outlines sized again from release 2.1's routed layouts, every
+       configuration laid out again and recorded (PASS with ``--record``
+       for all six); the release run from a fresh clone not yet made
+     - +55 slice, +157 top; revision 1.1 +11 slice; grade +33 slice, +24
+       top
+     - 0
+     - +5.1 slice, +4.2 top (FF); grade +5.0 slice, +4.1 top
+     - 2 (top, first pass)
+     - 0
+     - 4,275 slice, 2,588 top
