@@ -15,7 +15,7 @@ unchecked.
      - run record
      - configurations signed off
    * - 3.0
-     - ``d7b46e8``
+     - ``a491bdb``
      - ``2026-12-22-release-3.0``
      - recorded, all six ``SIGNOFF PASS`` with ``--record``; the release run is not yet made
    * - 2.1
