@@ -383,7 +383,8 @@ outlines have not been collected in this session; the outlines are those
 of the signed-off DEFs above. CI: ``.ci/run`` on a clean clone of ``e39f092`` with an empty ``HOME`` and
 the lock beside it took 16 min 48 s and passed (17 passed, 0 failed). The
 commits after it change the hold-class report, the documents and this
-record; CI was not run again on them.
+record; CI on a clean clone of ``f9c46e4`` passed again in 16 min 31 s
+(17 passed, 0 failed).
 
 Layouts
 -------
