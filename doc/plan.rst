@@ -465,6 +465,60 @@ changes above the target of at most half of release 2.0.1's hold buffers
 settings would act on (register to register across leaves and into the
 macros) now hold 77 and 4 buffers at the top and none in the slice.
 
+Release 3.0's top holds 680 hold buffers against 496. 184 of them come
+from the global route's stage (4 in release 2.1). 165 of those serve 141
+register-to-register ends from ``u_ingress`` to ``u_hash``
+(``ingress_key``, ``ingress_tag`` and ``ingress_meta`` into the hash
+stage's registers), which have no logic between them. ``make hold-skew``
+(``flow/reports/hold_skew.tcl`` and ``hold_skew.py``) times those ends at
+FF on the route stage's database. It gives their clock skew, the capture
+clock's late arrival less the launch clock's early one, and their slack.
+Run ``2026-12-22-release-3.0``:
+
+* On placement estimates, with the route's buffers taken out, the skew is
+  22.8 ps (22.1 to 23.6) and the slack is +25.1 ps. The tree stage
+  therefore had nothing to mend.
+* On the stage's global route the skew is 46.4 ps (45.0 to 47.8). The
+  slack without the route's buffers is +0.6 ps (-7.1 to +5.8), under the
+  repair's margin at most ends.
+* Release 2.1's top, rebuilt from its commit and timed by the same script
+  on the same 141 ends, has 34.8 ps of skew (33.9 to 35.9) on its global
+  route.
+
+Both clock gates hang on the same first buffer of tap 0. The cause is in
+the tree that the tree builder makes below ``u_hash``'s gate, together
+with the route's balancing:
+
+* Placement. ``u_hash`` has about 155 registers near its gate, at x = 50
+  to 66 um. Six more (``hash_gen`` and ``hash_slice``, which feed the
+  slices' dispatch) sit at x = 218 to 289 um, beside the slices. The tree
+  builder joins both groups at one branch buffer at x = 154 um. The near
+  registers' clock therefore runs out to that buffer and back, about
+  190 um of wire.
+* Release 2.1. There the far registers stood at about 200 um and the
+  branch buffer at x = 111 um. The branch net was 148 um across (215.6 um
+  in 3.0).
+* Global route. On the route, that net carries 58.5 fF against the
+  placement estimate's 34.7 fF (+69%; release 2.1: +32%).
+  ``u_ingress``'s corresponding net grows by 25%.
+* Balancing. The route stage balances the two gates' leaves at SS
+  (section Clocking) to within 9 ps there, with a delay buffer ahead of
+  ``u_ingress``'s gate. ``u_hash``'s branch is mostly wire, whose delay
+  falls less from SS to FF than the cells' delay does. At FF its leaves
+  therefore come 11 ps after ``u_ingress``'s. With the FF derates on
+  everything below that first buffer, the checks see 46 ps.
+
+No setting was changed for this in release 3.0. Two remedies act on the
+cause, and neither has been tried:
+
+* a clock gate of its own for the six far registers, or a bound that
+  keeps ``u_hash``'s registers together;
+* balancing the leaves at FF as well as at SS.
+
+The route's other 19 buffers serve 19 ends. Eleven are inside
+``u_walker``, five start at the core registers, and one each starts at
+``u_merge``, a slice and the reset's synchronizer.
+
 Latency: 8 cycles for a hit, from the table above.
 
 Memories: each slice has 4 x ``fakeram_256x128`` and 2 x ``fakeram_256x64``;

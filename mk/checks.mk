@@ -99,7 +99,7 @@ endef
         selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
   selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
 
-checks-selftest: selftest-hold-classes selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop \
+checks-selftest: selftest-hold-classes selftest-hold-skew selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop \
   selftest-vt selftest-outline \
   selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
   selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports

@@ -57,6 +57,7 @@ early-top: $(TOP_DIR)/1_synth.v slice-abstract
 # 1 GHz grade adds its bench, its slice through placement with its checks and equivalence, and the early
 # sign-off of both its levels.
 CI_STEPS   := tools-check bench-top bench-slice bench-eco bench-grade selftest-bench-stimulus selftest-hold-classes \
+  selftest-hold-skew \
   trace trace-eco \
   slice-ci early-slice early-top grade-slice-ci grade-early-slice grade-early-top
 CI_MUTANTS := mutants-top mutants-slice

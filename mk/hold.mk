@@ -69,3 +69,35 @@ $(TOP_DIR)/reports/repair_buffers.rpt: $(TOP_DIR)/6_final.def flow/reports/repai
 	mv $@.tmp $@ && cat $@
 
 hold-classes: $(SLICE_DIR)/reports/repair_buffers.rpt $(TOP_DIR)/reports/repair_buffers.rpt
+
+# CLOCK ARRIVALS AT THE ROUTE'S HOLD ENDS
+# For each end that the global route's hold repair served and a register launches: the launch and capture
+# clock arrivals and the hold slack at FF on the route's database, on placement estimates without the route's
+# hold buffers, and on a global route as the stage makes it, with them and without them
+# (flow/reports/hold_skew.tcl), summed up by the units of start and end (hold_skew.py). A report; it judges
+# nothing.
+.PHONY: hold-skew selftest-hold-skew
+
+# $(call hold_skew_rule,LEVEL_DIR,FF_LIBS,PARASITICS,BUFFERS)
+define hold_skew_rule
+$(1)/reports/hold_skew.5_1_grt.$(3).$(4).tbl: $(1)/5_1_grt.odb $(1)/reports/hold.5_1_grt.tbl flow/reports/hold_skew.tcl
+	HOLD_DB=$(1)/5_1_grt.odb HOLD_TABLE_IN=$(1)/reports/hold.5_1_grt.tbl HOLD_PARASITICS=$(3) \
+	  HOLD_REMOVE=$(if $(filter without,$(4)),$(1)/reports/hold.5_1_grt.tbl) HOLD_OUT=$$@.tmp LIB_FILES="$(2)" \
+	  THREADS=$$(THREADS) $$(PNR) $$(PNR_LOG) $(1)/logs/hold_skew.$(3).$(4).log flow/reports/hold_skew.tcl > /dev/null
+	mv $$@.tmp $$@
+endef
+
+HOLD_SKEW_VARIANTS := placement.without global_routing.with global_routing.without
+$(foreach variant,$(HOLD_SKEW_VARIANTS),$(eval $(call hold_skew_rule,$(TOP_DIR),$(TOP_LIBS_FF),$(basename $(variant)),$(subst .,,$(suffix $(variant))))))
+
+$(TOP_DIR)/reports/hold_skew.rpt: $(foreach variant,$(HOLD_SKEW_VARIANTS),$(TOP_DIR)/reports/hold_skew.5_1_grt.$(variant).tbl) \
+  flow/reports/hold_skew.py
+	python3 flow/reports/hold_skew.py $(filter %.tbl,$^) > $@.tmp
+	mv $@.tmp $@ && cat $@
+
+hold-skew: $(TOP_DIR)/reports/hold_skew.rpt
+
+selftest-hold-skew: flow/reports/hold_skew.py tests/cases/hold_skew_short_row.tbl
+	@if python3 flow/reports/hold_skew.py tests/cases/hold_skew_short_row.tbl > /dev/null 2>&1; then \
+	  echo "selftest-hold-skew: a row without its slack was not caught" >&2; exit 1; \
+	else echo "selftest-hold-skew: a row without its slack stops the summary"; fi
