@@ -157,6 +157,15 @@ $(TOP_DIR)/reports/flat_clock.rpt: $(TOP_FLAT_INPUTS) flow/top/flat_clock.tcl | 
 	$(call flat_run,flow/top/flat_clock.tcl,FF,$@.tmp) \
 	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
 
+# The clock's arrival along the trunk and at the slices' pins, flat at SS (flow/reports/trunk_arrivals.tcl): a
+# report for the implementation plan's clocking table.
+$(TOP_DIR)/reports/trunk_arrivals.rpt: $(TOP_FLAT_INPUTS) flow/reports/trunk_arrivals.tcl | tools-check
+	rm -f $@.tmp
+	printf '%-6s %-28s %9s\n' corner "trunk buffer or pin" "late, ps" > $@.tmp
+	status=0; \
+	$(call flat_run,flow/reports/trunk_arrivals.tcl,SS,$@.tmp) \
+	cat $@.tmp; [ $$status = 0 ] && mv $@.tmp $@
+
 # Setup at SS and hold at FF across the slices' boundary, read through the slices' timing views and flat, with the
 # difference per direction. It fails where flat timing misses, or where the views read better than flat timing by
 # more than the bar.
@@ -243,7 +252,7 @@ top-signoff-decks: $(TOP_DIR)/6_final.gds
 	$(TOP_SIGNOFF) --only drc,lvs --out build/so_top_decks
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-checks top-ci top-picture top-clean top-cts top-grt top-drt \
-        top-final top-gds top-ir top-flat-timing top-flat-clock top-boundary-timing top-view-ports top-signoff-timing top-signoff-logic top-signoff-layout \
+        top-final top-gds top-ir top-flat-timing top-flat-clock top-trunk-arrivals top-boundary-timing top-view-ports top-signoff-timing top-signoff-logic top-signoff-layout \
         top-signoff-decks
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -262,5 +271,6 @@ top-flat-timing: $(TOP_DIR)/reports/flat_timing.rpt
 top-boundary-timing: $(TOP_DIR)/reports/boundary_timing.rpt
 top-view-ports: $(TOP_DIR)/reports/view_ports.rpt
 top-flat-clock: $(TOP_DIR)/reports/flat_clock.rpt
+top-trunk-arrivals: $(TOP_DIR)/reports/trunk_arrivals.rpt
 top-clean:
 	rm -rf $(TOP_DIR)/1_synth* $(TOP_DIR)/[2-6]_* $(TOP_DIR)/sums $(TOP_DIR)/logs $(TOP_DIR)/reports
