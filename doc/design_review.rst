@@ -306,9 +306,11 @@ that it showed.
        8.5 um west and shortens each slice's delay chain by 6.48 um.
      - minor
      - The table gives release 3.0's figures beside the first
-       floorplan's: slice pins, sinks and skew from the routed top, the
-       trunk stops marked as not measured.
+       floorplan's: slice pins, sinks and skew from the routed top, and
+       the trunk stops measured on the release build (59.5 to 274.4 ps at
+       SS).
      - run record ``2026-12-22-release-3.0``; ``make top-flat-clock``
+       and ``make top-trunk-arrivals``
    * - F4
      - The west edge was said to carry 237 pins, which leaves out
        ``pclk``. With it the edge carries 238 pins besides ``clk``, 2.57

@@ -489,9 +489,9 @@ Both clock gates hang on the same first buffer of tap 0. The cause is in
 the tree that the tree builder makes below ``u_hash``'s gate, together
 with the route's balancing:
 
-* Placement. ``u_hash`` has about 155 registers near its gate, at x = 50
-  to 66 um. Six more (``hash_gen`` and ``hash_slice``, which feed the
-  slices' dispatch) sit at x = 218 to 289 um, beside the slices. The tree
+* Placement. ``u_hash`` has 161 registers near its gate, at x = 50
+  to 66 um. Six more (``hash_gen`` and ``hash_slice``)
+  sit at x = 218 to 289 um, beside the slices. The tree
   builder joins both groups at one branch buffer at x = 154 um. The near
   registers' clock therefore runs out to that buffer and back, about
   190 um of wire.
@@ -772,7 +772,7 @@ the slice's sign-off):
    * - trunk stops, west to east
      -
      - 59, 112, 165, 219, 263 ps
-     - not measured
+     - 59.5, 114.6, 171.8, 230.1, 274.4 ps (``make top-trunk-arrivals``)
    * - slice clock pins
      - 330 ps
      - 289 to 300 ps
@@ -1224,7 +1224,7 @@ The grade's top now rebuffers in LVT at those stages, and may still swap
 a gate to SLVT where a path needs it. It holds 1,043 SLVT cells of 15,926
 (6.5%), about 490 of them in the clock tree, and its slice 551 of 20,820
 (2.6%), in the development build before the release 3.0 record; the run
-record gives the release run's figures.
+record gives the figures of the record and release runs.
 
 What the grade changed
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ unchecked.
    * - 3.0
      - ``a491bdb``
      - ``2026-12-22-release-3.0``
-     - recorded, all six ``SIGNOFF PASS`` with ``--record``; the release run is not yet made
+     - all six (release run from ``0ba21f2``)
    * - 2.1
      - ``61efed8``
      - ``2026-12-22-release-2.1``
@@ -50,9 +50,11 @@ the same for every release from 2.0.1 on.
 Release 3.0
 -----------
 
-Release 3.0 is recorded (all six configurations ``SIGNOFF PASS`` with
-``--record`` in a development build) but its release run from a fresh
-clone has not been made yet. It gives both levels a new, smaller footprint, sized again for
+Release 3.0 was recorded at ``a491bdb`` and released from ``0ba21f2``,
+whose commits after the record change documents only. One clean ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone gave ``SIGNOFF PASS`` for all
+six configurations, with every own script and self-test passing, and
+``make handoff`` in the same build passed. The release gives both levels a new, smaller footprint, sized again for
 the block as it places since release 2.1 (implementation plan, section
 Floorplan; run record ``2026-12-22-release-3.0``). It replaces release
 2.1's footprint in the integration notes (section Footprint). The RTL, the

@@ -205,10 +205,69 @@ hold buffers rose by 184, nearly all of them at the route's stage on
 register-to-register ends across leaves (216 such buffers, 163 of them
 inserted at global route, against 77 and none in release 2.1; skew 21 to
 50 ps at FF); one new buffer serves a path from a slice's output, a class
-that the hold-class report gained in this release. The cause of the rise
-beyond that was not traced in this session and stays open. The top's
+that the hold-class report gained in this release. The top's
 power figure includes the four slices as blocks with their stated power;
 the rest of the top is 2.38 mW (2.32 mW in release 2.1).
+
+Cause of the top's rise in hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-skew`` was run at commit ``777fb9f`` in a development build.
+Its top's route-stage database is byte for byte that of the release run
+below: the SHA-256 of ``5_1_grt.odb`` is the same in both builds. The
+report times at FF the ends that the route stage's hold repair served.
+Figures are in ps, mean (least to most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends from ``u_ingress`` to ``u_hash`` (141 ends, 165 buffers)
+     - skew
+     - hold slack
+   * - placement estimates, route's buffers taken out
+     - 22.8 (22.1 to 23.6)
+     - +25.1 (+17.6 to +31.2)
+   * - the stage's global route, route's buffers taken out
+     - 46.4 (45.0 to 47.8)
+     - +0.6 (-7.1 to +5.8)
+   * - the stage's global route, with the buffers
+     - 45.7 (44.3 to 47.2)
+     - +24.1 (+18.1 to +32.2)
+   * - release 2.1's top on its global route, the same 141 ends
+     - 34.8 (33.9 to 35.9)
+     - +16.8 (+7.4 to +26.8)
+
+The last row was made as follows: release 2.1's top was rebuilt from
+commit ``61efed8`` in a clean worktree, and ``hold_skew.tcl`` was run on
+it, read with release 3.0's end list.
+
+Both clock gates hang on tap 0's first buffer. Below ``u_hash``'s gate the
+tree builder clocks 161 registers at x = 50 to 66 um through one
+branch buffer at x = 154 um. Six far registers (``hash_gen`` and
+``hash_slice``, at x = 218 to 289 um beside the slices) pull that buffer
+east. In release 2.1 the far registers stood at about 200 um, the buffer
+at x = 111 um, and the branch net spanned 148 um instead of 215.6 um.
+
+On the global route that net carries 58.5 fF against an estimate of
+34.7 fF (+69%, against +32% in release 2.1). The route stage balances the
+two gates at SS, where their leaves then lie 9 ps apart, using a delay
+buffer ahead of ``u_ingress``'s gate. ``u_hash``'s branch is mostly wire,
+whose delay falls less from SS to FF than the cells' delay does. At FF
+its leaves therefore come 11 ps after ``u_ingress``'s, and with the FF
+derates below the common buffer the hold check sees 46 ps.
+
+The route's other 19 buffers serve 19 ends:
+
+* 11 inside ``u_walker``;
+* 5 from the core registers;
+* 1 each from ``u_merge``, a slice and the reset's synchronizer.
+
+No setting was changed for this in release 3.0. The implementation plan
+(section Hold and repair buffers) names two remedies, and neither has
+been tried:
+
+* a clock gate of its own for the six far registers;
+* balancing the leaves at FF as well.
 
 Flat timing and clock across the hierarchy (``make top-flat-timing
 top-flat-clock``): setup +54.1 ps at SS and hold +4.2 ps at
@@ -374,17 +433,124 @@ at 79.1% of its core with a band density of 13.4%.
 Release run
 -----------
 
-Not run in this session. The one clean ``make signoff`` from a fresh
-clone with an empty ``build/`` and ``SIGNOFF_FLAGS=--release``, and
-``make handoff`` in that build, take about 90 minutes after the record and
-did not fit the time left; release 3.0 is therefore recorded but not yet
-released, and the release notes say so. ``make handoff`` was not run either, so the LEFs with the new
-outlines have not been collected in this session; the outlines are those
-of the signed-off DEFs above. CI: ``.ci/run`` on a clean clone of ``e39f092`` with an empty ``HOME`` and
-the lock beside it took 16 min 48 s and passed (17 passed, 0 failed). The
-commits after it change the hold-class report, the documents and this
-record; CI on a clean clone of ``f9c46e4`` passed again in 16 min 31 s
-(17 passed, 0 failed).
+One clean ``make signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release`` ran in
+a fresh clone of ``0ba21f2``, with an empty ``build/`` and the lock beside
+it. That commit carries the figures recorded from ``a491bdb``; the
+commits between them change documents only. The run took 2 h 51 min,
+part of it with development builds running beside it. Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS sgc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sgc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sgc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sgc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sgc_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sgc_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+Against the record run, each configuration has one item more that passed
+and one fewer not applicable: ``record``. That check held each
+configuration to the figures recorded in ``runs/signoff.csv`` and passed
+for all six. The run ended with exit status 0.
+
+The top's checks in the release run (excerpt of the sign-off's summary):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  bench        16 of 16 items passed, 77 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    7 of 7 items passed, 80 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  placement    4 of 4 items passed, 144 s
+   PASS  rtl          6 of 6 items passed, 183 s
+   PASS  parasitics   3 of 3 items passed, 191 s
+   PASS  electrical   13 of 13 items passed, 191 s
+   PASS  slack        36 of 36 items passed, 193 s
+   PASS  corners      11 of 11 items passed, 196 s
+   PASS  grid         7 of 7 items passed, 211 s
+   PASS  gatesim      24 of 24 items passed, 319 s
+   PASS  constrained  19 of 19 items passed, 433 s
+   PASS  clocks       16 of 16 items passed, 434 s
+   PASS  exceptions   3 of 3 items passed, 442 s
+   PASS  sdc          23 of 23 items passed, 452 s
+   PASS  macros       11 of 11 items passed, 454 s
+   PASS  power        4 of 4 items passed, 461 s
+   PASS  routing      6 of 6 items passed, 529 s
+   PASS  mutants      2 of 2 items passed, 591 s
+   PASS  lvs          7 of 7 items passed, 699 s
+   PASS  ir           2 of 2 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 1365 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+
+* Own scripts and self-tests: every one passed. The log holds 39
+  self-test failures, each expected on its broken input, across the script
+  sets of revision 1.0, revision 1.1 and the grade.
+* Scan: the shift simulation passed for the slice's 4 chains and the
+  top's 20.
+* Outline check: the slice at 54.0% (revision 1.1 54.0%, grade 54.2%) and
+  the top at 79.1% (grade 79.2%).
+* Flat timing: setup +54.1 ps at SS, hold +4.2 ps at FF.
+* Flat clock at SS: 484.5 ps, skew 76.6 ps.
+* Placed cells: 96,675 for revision 1.0, with 2,412 hold buffers.
+
+These are the figures of the record run.
+
+``make handoff`` then ran in the same build (11 min 32 s) and passed its
+constraint checks. Its LEFs carry the new outlines in all three
+revisions of the hand-off (1.0, 1.1 and 2.0):
+
+* ``sgc_top.lef``: ``SIZE 564.84 BY 219.78``;
+* ``sgc_slice.lef``: ``SIZE 120.636 BY 180.9``.
+
+Clock along the trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+``make top-trunk-arrivals`` (commit ``78bd903``) ran in the release build
+on the sign-off's SS extraction. It gives the late arrival at SS, in ps,
+with the first floorplan's figures from the implementation plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk stop
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - release 3.0
+     - 59.5
+     - 114.6
+     - 171.8
+     - 230.1
+     - 274.4
+   * - first floorplan
+     - 59
+     - 112
+     - 165
+     - 219
+     - 263
+
+The root's output arrives at 31.2 ps and the repeaters' at 86.6, 141.6,
+200.9 and 253.7 ps. The slices' clock pins see the clock at 266.6 to
+277.7 ps, as the flat clock report gives.
+
+CI
+~~
+
+``.ci/run`` passed in 16 min 48 s on a clean clone of ``e39f092`` with an
+empty ``HOME`` and the lock beside it (17 passed, 0 failed). It passed
+again in 16 min 31 s on ``f9c46e4`` (17 passed, 0 failed).
 
 Layouts
 -------

@@ -179,7 +179,8 @@ the corner the run timed. Placement runs use ideal clocks.
      - slice, top, three revisions
      - both outlines sized again from release 2.1's routed layouts, every
        configuration laid out again and recorded (PASS with ``--record``
-       for all six); the release run from a fresh clone not yet made
+       for all six); one ``make signoff`` with ``--release`` from a fresh
+       clone (PASS for all six) and ``make handoff``
      - +55 slice, +157 top; revision 1.1 +11 slice; grade +33 slice, +24
        top
      - 0
