@@ -552,6 +552,17 @@ CI
 empty ``HOME`` and the lock beside it (17 passed, 0 failed). It passed
 again in 16 min 31 s on ``f9c46e4`` (17 passed, 0 failed).
 
+The release run was made on a later machine, where both timings were
+taken again, one CI at a time with nothing running beside them:
+
+* ``dc72b3e`` (the release's documents, ``make hold-skew`` and its
+  self-test, ``make top-trunk-arrivals``): 28 min 20 s, 18 passed and
+  0 failed;
+* ``f9c46e4``: 27 min 28 s, 17 passed and 0 failed.
+
+CI's length therefore rose with the machine, not with the commits: the
+step that was added is the self-test of ``make hold-skew``.
+
 Layouts
 -------
 
