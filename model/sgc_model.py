@@ -8,6 +8,7 @@ SETS = 512
 REQ_DEPTH = 12
 RQ_SKID = 7
 LK_CREDITS = REQ_DEPTH + RQ_SKID
+LK_TRIP = 5  # edges a lookup that queues nothing holds its credit
 WB_CREDITS = 8
 WB_ENTRIES = WB_CREDITS + 1
 OUT_DEPTH = 12
@@ -445,6 +446,7 @@ class SgcModel:
 
         self.front = [None, None, None]  # I or W1, H or W2, D or W3
         self.lk = [LK_CREDITS] * SLICES
+        self.lk_recent = [deque([0] * LK_TRIP, maxlen=LK_TRIP) for _ in range(SLICES)]
         self.wb = [WB_CREDITS] * SLICES
         self.out = OUT_DEPTH
         self.desc_ready = True
@@ -496,12 +498,19 @@ class SgcModel:
         reaching_merge = finishing[0] if finishing else None
         offer = self.walker.offered()
 
+        # A slice whose held lookup credits, less those of the lookups of the last LK_TRIP edges, reach
+        # REQ_DEPTH has that many requests waiting, and the input stops.
+        queue_full = any(self.lk[number] + sum(self.lk_recent[number]) <= RQ_SKID for number in range(SLICES))
+
         # credit counts
         for number in range(SLICES):
             self.lk[number] += lk_back[number]
             self.wb[number] += wb_back[number]
         self.out += self.out_return
         charged = self.front[0]
+        for number in range(SLICES):
+            self.lk_recent[number].appendleft(
+                int(charged is not None and not charged.walker and charged.slice == number))
         if charged is not None:
             if not charged.walker:
                 self.lk[charged.slice] -= 1
@@ -555,8 +564,8 @@ class SgcModel:
             if room(self.wb[target]) and room(self.out):
                 grant = offer
         self.grant = grant
-        self.desc_ready = (grant is None and all(map(room, self.lk)) and all(map(room, self.wb))
-                           and room(self.out))
+        self.desc_ready = (grant is None and not queue_full and all(map(room, self.lk))
+                           and all(map(room, self.wb)) and room(self.out))
         if not self.desc_ready:
             self.stats["ready_low_cycles"] += 1
 

@@ -56,7 +56,8 @@ module sgc_core_regs
     STATE_WRITE,
     STATE_READ,
     STATE_CAPTURE,
-    STATE_ANSWERED
+    STATE_ANSWERED,
+    STATE_RESTART
   } state_t;
 
   state_t state;
@@ -86,7 +87,10 @@ module sgc_core_regs
   logic [SLICES-1:0][DROP_BITS-1:0] drop_count;
 
   // CROSSINGS
-  sgc_sync #(.RESET_VALUE(1'b0)) u_request_sync (
+  // The request synchronizer resets to 1 and the sequence to STATE_RESTART, so after a core reset no request is
+  // answered before it has been seen low. The pclk side answers an access open across the reset itself and may
+  // still be taking the response given before the reset, which must not be loaded again.
+  sgc_sync #(.RESET_VALUE(1'b1)) u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (request),
@@ -203,7 +207,7 @@ module sgc_core_regs
         answer = 1'b1;
         answer_data = host_read_data;
       end
-      STATE_ANSWERED: begin
+      STATE_ANSWERED, STATE_RESTART: begin
         if (!request_seen) begin
           state_next = STATE_IDLE;
         end
@@ -219,7 +223,7 @@ module sgc_core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
+      state <= STATE_RESTART;
       acknowledge <= 1'b0;
     end else begin
       state <= state_next;

@@ -38,7 +38,9 @@ module sgc_ingress
   output logic                         slot_used           // the slot now at H took an out credit
 );
 
+  localparam int LK_TRIP = 5;                              // edges a lookup that queues nothing holds its credit
   localparam int LK_BITS = $clog2(LK_CREDITS + 1);
+  localparam int TRIP_BITS = $clog2(LK_TRIP + 1);
   localparam int WB_BITS = $clog2(WB_CREDITS + 1);
   localparam int OUT_BITS = $clog2(OUT_DEPTH + 1);
   localparam int WIDEST_BITS = (LK_BITS > WB_BITS) ? ((LK_BITS > OUT_BITS) ? LK_BITS : OUT_BITS)
@@ -66,6 +68,9 @@ module sgc_ingress
   logic [SLICES-1:0][WB_BITS-1:0] wb_next;
   logic [OUT_BITS-1:0] out_next;
 
+  logic [SLICES-1:0][LK_TRIP-1:0] lk_recent;           // lookups charged at the last edges
+  logic [SLICES-1:0][TRIP_BITS-1:0] lk_in_flight;
+  logic [SLICES-1:0] queue_full;
   logic [SLICES-1:0][1:0] lk_room;                      // count after the edge reaches {2, 1}
   logic [SLICES-1:0][1:0] wb_room;
   logic [1:0] out_room;
@@ -162,6 +167,30 @@ module sgc_ingress
     end
   end
 
+  // WAITING REQUESTS
+  // A lookup credit still held after the round trip belongs to a request waiting in the slice's queue, so the
+  // held credits less the lookups of the last LK_TRIP edges count the waiting requests. The input stops once
+  // REQ_DEPTH wait, which leaves the pool's other RQ_SKID credits to hits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_recent <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        lk_recent[s] <= {lk_recent[s][LK_TRIP-2:0], lk_charge[s]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      lk_in_flight[s] = '0;
+      for (int edge_index = 0; edge_index < LK_TRIP; edge_index++) begin
+        lk_in_flight[s] = lk_in_flight[s] + TRIP_BITS'(lk_recent[s][edge_index]);
+      end
+      queue_full[s] = int'(lk_count[s]) + int'(lk_in_flight[s]) <= RQ_SKID;
+    end
+  end
+
   // ROOM
   // desc_valid only picks between the flags for one and two credits.
   always_comb begin
@@ -183,7 +212,7 @@ module sgc_ingress
   // SLOT DECISION
   assign owed_after = slot_owed | (|slot_request);
   assign grant_next = offer_valid & ~grant & walker_room;
-  assign ready_next = ~grant_next & ~owed_after & (in_use ? room_two : room_one);
+  assign ready_next = ~grant_next & ~owed_after & ~(|queue_full) & (in_use ? room_two : room_one);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,6 +245,11 @@ module sgc_ingress
     wb_pool : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |->
       int'(wb_count[s]) - int'(wb_charge[s]) + int'(wb_credit[s]) >= 0 &&
       int'(wb_count[s]) - int'(wb_charge[s]) + int'(wb_credit[s]) <= WB_CREDITS);
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_flight_check
+    lk_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, LK_TRIP + 2) |->
+      int'(lk_count[s]) + int'(lk_in_flight[s]) <= LK_CREDITS);
   end
 
   out_pool : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |->
