@@ -156,8 +156,9 @@ module sgc_apb
   // TRANSFER CONTROL
   // Local registers answer from the setup phase so that pready is high in the first access cycle, and
   // from the access phase when the setup phase fell inside the reset.
-  // A core access is refused there too while CORE_RESET_SEEN is set.
-  assign start = access & ~apb_pready & core_access & ~request & ~ack_seen;
+  // A core access is refused there too while CORE_RESET_SEEN is set, and then never starts, because the core may
+  // already have cleared its flag when the request arrives.
+  assign start = access & ~apb_pready & core_access & ~request & ~ack_seen & ~reset_seen;
   assign finish = request & ack_seen;
 
   // A core reset answers an open core access with an error at once instead of after the reset, and the
