@@ -105,7 +105,16 @@ module sgc_core_regs
   );
 
   // STATUS WORDS
-  assign all_done = &scrub_done;
+  // The scrub flags come from the far ends of the band, so they are registered once before the access
+  // sequence uses them. A commit starts a pass many cycles before another request can arrive.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_done <= 1'b0;
+    end else begin
+      all_done <= &scrub_done;
+    end
+  end
+
   assign node_allowed = drained[~generation[0]];
 
   always_comb begin
