@@ -250,4 +250,14 @@ module sgc_apb
     end
   end
 
+  // RESPONSE CROSSING CHECK
+  // The crossing has no hold check and only a bounded setup delay, so the core's answer must not change
+  // in the pclk cycle before an edge that takes it, nor in the cycle after. An edge takes it on finish,
+  // unless abandon answers the access instead. The check starts two edges after the reset has been seen,
+  // so that a random power-up state is not checked.
+  response_held : assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) && ((finish && !abandon) || $past(finish && !abandon)) |->
+      $stable({response_error, response_data}))
+    else $error("response_error or response_data changed while the pclk side could take them");
+
 endmodule
