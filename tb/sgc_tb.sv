@@ -11,6 +11,7 @@ module sgc_tb;
   localparam int READY_RANDOM = 2;
   localparam int CORE_WAIT_LIMIT = 40;       // pclk cycles
   localparam int COMMIT_WAIT_LIMIT = 30000;
+  localparam int SHORT_RESET_CYCLES = 4;     // clk cycles
 
   // CLOCKS AND RESETS
   real period_ns = 1.25;
@@ -246,6 +247,10 @@ module sgc_tb;
   bit apb_reset_prev = 0;
   int apb_reset_edges = 0;
   bit apb_started = 0;             // the power-on APB reset has acted
+  bit short_reset_armed = 0;       // a core reset starts short_reset_delay_ns after the posted access
+  real short_reset_delay_ns = 0.0;
+  real short_reset_ns = 0.0;
+  event short_reset_start;
 
   always @(posedge pclk) begin
     bit released;
@@ -316,7 +321,17 @@ module sgc_tb;
       apb_aborted = 0;
       apb_error = 0;
       apb_phase = APB_SETUP;
+      if (short_reset_armed) -> short_reset_start;
     end
+  end
+
+  // SHORT CORE RESET
+  always @(short_reset_start) begin
+    #(short_reset_delay_ns);
+    rst_n = 1'b0;
+    #(short_reset_ns);
+    rst_n = 1'b1;
+    short_reset_armed = 0;
   end
 
   // BENCH PROCEDURES
@@ -1916,6 +1931,104 @@ module sgc_tb;
       end
     endtask
 
+    // CORE ACCESSES ACROSS A SHORT CORE RESET
+    // Time from the pclk edge that starts a core access to the edge at which apb_pready rises.
+    task automatic capture_delay(bit write, bit [11:0] address, bit [31:0] data, output real delay_ns);
+      bit [31:0] value;
+      bit error;
+      real start_ns;
+      real ready_ns;
+      fork
+        apb_transfer(write, address, data, value, error);
+        begin
+          wait (apb_posted);
+          @(posedge pclk);
+          start_ns = $realtime;
+          @(posedge apb_pready);
+          ready_ns = $realtime;
+        end
+      join
+      delay_ns = ready_ns - start_ns;
+      if (error) sb.fail($sformatf("access to %h answered with apb_pslverr", address));
+    endtask
+
+    // A core reset of SHORT_RESET_CYCLES starts delay_ns after the pclk edge that starts the access.
+    task automatic access_across_reset(bit write, bit [11:0] address, bit [31:0] data, real delay_ns,
+                                       output bit [31:0] read_data, output bit error);
+      bit [31:0] value;
+      bit failed;
+      fork
+        apb_transfer(write, address, data, value, failed);
+        begin
+          wait (apb_posted);
+          short_reset_delay_ns = delay_ns;
+          short_reset_ns = SHORT_RESET_CYCLES * period_ns;
+          short_reset_armed = 1;
+          reset_unseen = 1;
+        end
+      join
+      while (short_reset_armed) @(posedge clk);
+      read_data = value;
+      error = failed;
+      if (apb_aborted) sb.fail($sformatf("stimulus: access to %h across a short core reset was aborted", address));
+    endtask
+
+    // Every bit of a completed core access comes from the answer given before the reset, or the access
+    // ends with apb_pslverr. The inline check in the APB slave catches a response that changes while the
+    // pclk side takes it, which a simulation without delays cannot show at the ports.
+    task automatic test_core_response();
+      localparam int NODE = 341;
+      localparam bit [63:0] NODE_VALUE = 64'h5A5A_0F0F_C3C3_9696;
+      localparam bit [63:0] NODE_BEFORE = 64'hBAD5_BAD5_BAD5_BAD5;
+      bit [31:0] expected;
+      bit [31:0] value;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit error;
+      bit access_error;
+      real status_capture_ns;
+      real node_capture_ns;
+      real delay_ns;
+      deadline_ns = 200_000;
+      power_on();
+      node_write(NODE, NODE_VALUE, error);
+      capture_delay(1'b0, ADDR_CORE_STATUS, '0, status_capture_ns);
+      capture_delay(1'b1, ADDR_NODE_CMD, NODE_CMD_READ, node_capture_ns);
+      {shadow_hi, shadow_lo} = NODE_VALUE;
+
+      // The resets start 13 to 9 ns before the capture edge at 800 MHz, so the core answers again from
+      // about two clk cycles before that edge to two after it.
+      for (int step = 0; step < 5; step++) begin
+        // CORE_STATUS read
+        read_core_status(expected, error);
+        delay_ns = status_capture_ns - (10.4 - 0.8 * step) * period_ns;
+        access_across_reset(1'b0, ADDR_CORE_STATUS, '0, delay_ns, value, access_error);
+        if (!access_error && value != expected)
+          sb.fail($sformatf("CORE_STATUS read across a core reset %0.2f ns after its start returned %h, expected %h or apb_pslverr",
+                            delay_ns, value, expected));
+        wait_desc_ready();
+        acknowledge_core_reset();
+
+        // NODE_CMD read
+        reg_write(ADDR_NODE_ADDR, NODE, error);
+        reg_write(ADDR_NODE_DATA_LO, NODE_BEFORE[31:0], error);
+        reg_write(ADDR_NODE_DATA_HI, NODE_BEFORE[63:32], error);
+        delay_ns = node_capture_ns - (10.4 - 0.8 * step) * period_ns;
+        access_across_reset(1'b1, ADDR_NODE_CMD, NODE_CMD_READ, delay_ns, value, access_error);
+        shadow_known = 0;
+        reg_read(ADDR_NODE_DATA_LO, low, error);
+        reg_read(ADDR_NODE_DATA_HI, high, error);
+        if ({high, low} != (access_error ? NODE_BEFORE : NODE_VALUE))
+          sb.fail($sformatf("NODE_CMD read across a core reset %0.2f ns after its start, pslverr %0d, left NODE_DATA %h, expected %h",
+                            delay_ns, access_error, {high, low}, access_error ? NODE_BEFORE : NODE_VALUE));
+        {shadow_hi, shadow_lo} = {high, low};
+        shadow_known = 1;
+        wait_desc_ready();
+        acknowledge_core_reset();
+      end
+      finish_test();
+    endtask
+
     // RUN
     // A run takes one test or several separated by commas, each from its own power-on.
     task automatic run();
@@ -1949,6 +2062,7 @@ module sgc_tb;
           "queue": test_queue();
           "pending": test_pending();
           "random": test_random();
+          "core_response": test_core_response();
           default: sb.fail($sformatf("unknown test %s", names[i]));
         endcase
       end
