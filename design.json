@@ -67,7 +67,7 @@
       "+test=trees",
       "+test=slots",
       "+test=wbuf",
-      "+test=queue",
+      "+test=queue,queue_bound",
       "+test=pending",
       "+test=random"
     ],

@@ -59,7 +59,7 @@
       "+test=core_reset,core_response",
       "+test=apb_reset",
       "+test=trees",
-      "+test=slots,queue",
+      "+test=slots,queue,queue_bound",
       "+test=pending",
       "+test=random",
       "+test=fast_path",

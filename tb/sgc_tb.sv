@@ -2029,6 +2029,47 @@ module sgc_tb;
       finish_test();
     endtask
 
+    // REQUEST QUEUE BOUND
+    // New flows of one slice arrive every four cycles and walk twelve levels each. When the input first
+    // stalls for four cycles, at most REQ_DEPTH walks wait in the slice, and OUTSTANDING_MAX are
+    // outstanding in all: those, two walker contexts, two walker buffer entries, two results on their
+    // way to the port and two lookups accepted while the stall built up.
+    task automatic test_queue_bound();
+      localparam int OUTSTANDING_MAX = REQ_DEPTH + 8;
+      localparam int SPACING = 4;
+      localparam int STALL_CYCLES = 4;
+      localparam int FLOWS = 48;
+      int stalled = 0;
+      int outstanding = -1;
+      longint stall_cycle;
+      deadline_ns = 300_000;
+      bring_up(tree_chain12(1));
+      ready_mode = READY_HIGH;
+      wait_quiet();
+      for (int i = 0; i < FLOWS; i++) void'(send(lone_flow(0), EVENT_OPEN, SPACING - 1, "new flow"));
+      while (outstanding < 0 && (desc_queue.size() > 0 || offered != null)) begin
+        @(posedge clk);
+        stalled = desc_valid === 1'b1 && desc_ready === 1'b0 ? stalled + 1 : 0;
+        if (stalled == STALL_CYCLES) begin
+          stall_cycle = cycle;
+          @(negedge clk);
+          outstanding = sb.inflight.size();
+        end
+      end
+      if (outstanding < 0)
+        sb.fail($sformatf("the input never stalled for %0d cycles during %0d new flows of one slice", STALL_CYCLES,
+                          FLOWS));
+      else begin
+        $display("BENCH INFO %s: %0d walks outstanding when the input first stalled for %0d cycles, at cycle %0d",
+                 sb.test_name, outstanding, STALL_CYCLES, stall_cycle);
+        if (outstanding > OUTSTANDING_MAX)
+          sb.fail($sformatf("%0d walks outstanding when the input first stalled for %0d cycles, at most %0d expected",
+                            outstanding, STALL_CYCLES, OUTSTANDING_MAX));
+      end
+      wait_quiet();
+      finish_test();
+    endtask
+
     // RUN
     // A run takes one test or several separated by commas, each from its own power-on.
     task automatic run();
@@ -2063,6 +2104,7 @@ module sgc_tb;
           "pending": test_pending();
           "random": test_random();
           "core_response": test_core_response();
+          "queue_bound": test_queue_bound();
           default: sb.fail($sformatf("unknown test %s", names[i]));
         endcase
       end
