@@ -56,12 +56,12 @@
       "+test=collisions",
       "+test=rules",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset,core_response",
       "+test=apb_reset",
       "+test=trees",
       "+test=slots",
       "+test=wbuf",
-      "+test=queue",
+      "+test=queue,queue_bound",
       "+test=pending",
       "+test=random"
     ],

@@ -62,10 +62,10 @@
       "+test=collisions,wbuf",
       "+test=rules",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset,core_response",
       "+test=apb_reset",
       "+test=trees",
-      "+test=slots,queue",
+      "+test=slots,queue,queue_bound",
       "+test=pending",
       "+test=random",
       "+test=fast_path",

@@ -11,6 +11,7 @@ module sgc_tb;
   localparam int READY_RANDOM = 2;
   localparam int CORE_WAIT_LIMIT = 40;       // pclk cycles
   localparam int COMMIT_WAIT_LIMIT = 30000;
+  localparam int SHORT_RESET_CYCLES = 4;     // clk cycles
 
   // CLOCKS AND RESETS
   real period_ns = 1.25;
@@ -86,6 +87,7 @@ module sgc_tb;
   string test_name = "workload";
   int seed = 1;
   real deadline_ns = 1.0e6;
+  real deadline_start_ns = 0.0;      // start of the current test of the run
 
   longint cycle = 0;
   bit started = 0;                 // the power-on reset has acted, so outputs are judged
@@ -245,6 +247,10 @@ module sgc_tb;
   bit apb_reset_prev = 0;
   int apb_reset_edges = 0;
   bit apb_started = 0;             // the power-on APB reset has acted
+  bit short_reset_armed = 0;       // a core reset starts short_reset_delay_ns after the posted access
+  real short_reset_delay_ns = 0.0;
+  real short_reset_ns = 0.0;
+  event short_reset_start;
 
   always @(posedge pclk) begin
     bit released;
@@ -315,7 +321,17 @@ module sgc_tb;
       apb_aborted = 0;
       apb_error = 0;
       apb_phase = APB_SETUP;
+      if (short_reset_armed) -> short_reset_start;
     end
+  end
+
+  // SHORT CORE RESET
+  always @(short_reset_start) begin
+    #(short_reset_delay_ns);
+    rst_n = 1'b0;
+    #(short_reset_ns);
+    rst_n = 1'b1;
+    short_reset_armed = 0;
   end
 
   // BENCH PROCEDURES
@@ -1915,29 +1931,184 @@ module sgc_tb;
       end
     endtask
 
+    // CORE ACCESSES ACROSS A SHORT CORE RESET
+    // Time from the pclk edge that starts a core access to the edge at which apb_pready rises.
+    task automatic capture_delay(bit write, bit [11:0] address, bit [31:0] data, output real delay_ns);
+      bit [31:0] value;
+      bit error;
+      real start_ns;
+      real ready_ns;
+      fork
+        apb_transfer(write, address, data, value, error);
+        begin
+          wait (apb_posted);
+          @(posedge pclk);
+          start_ns = $realtime;
+          @(posedge apb_pready);
+          ready_ns = $realtime;
+        end
+      join
+      delay_ns = ready_ns - start_ns;
+      if (error) sb.fail($sformatf("access to %h answered with apb_pslverr", address));
+    endtask
+
+    // A core reset of SHORT_RESET_CYCLES starts delay_ns after the pclk edge that starts the access.
+    task automatic access_across_reset(bit write, bit [11:0] address, bit [31:0] data, real delay_ns,
+                                       output bit [31:0] read_data, output bit error);
+      bit [31:0] value;
+      bit failed;
+      fork
+        apb_transfer(write, address, data, value, failed);
+        begin
+          wait (apb_posted);
+          short_reset_delay_ns = delay_ns;
+          short_reset_ns = SHORT_RESET_CYCLES * period_ns;
+          short_reset_armed = 1;
+          reset_unseen = 1;
+        end
+      join
+      while (short_reset_armed) @(posedge clk);
+      read_data = value;
+      error = failed;
+      if (apb_aborted) sb.fail($sformatf("stimulus: access to %h across a short core reset was aborted", address));
+    endtask
+
+    // Every bit of a completed core access comes from the answer given before the reset, or the access
+    // ends with apb_pslverr. The inline check in the APB slave catches a response that changes while the
+    // pclk side takes it, which a simulation without delays cannot show at the ports.
+    task automatic test_core_response();
+      localparam int NODE = 341;
+      localparam bit [63:0] NODE_VALUE = 64'h5A5A_0F0F_C3C3_9696;
+      localparam bit [63:0] NODE_BEFORE = 64'hBAD5_BAD5_BAD5_BAD5;
+      bit [31:0] expected;
+      bit [31:0] value;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit error;
+      bit access_error;
+      real status_capture_ns;
+      real node_capture_ns;
+      real delay_ns;
+      deadline_ns = 200_000;
+      power_on();
+      node_write(NODE, NODE_VALUE, error);
+      capture_delay(1'b0, ADDR_CORE_STATUS, '0, status_capture_ns);
+      capture_delay(1'b1, ADDR_NODE_CMD, NODE_CMD_READ, node_capture_ns);
+      {shadow_hi, shadow_lo} = NODE_VALUE;
+
+      // The resets start 13 to 9 ns before the capture edge at 800 MHz, so the core answers again from
+      // about two clk cycles before that edge to two after it.
+      for (int step = 0; step < 5; step++) begin
+        // CORE_STATUS read
+        read_core_status(expected, error);
+        delay_ns = status_capture_ns - (10.4 - 0.8 * step) * period_ns;
+        access_across_reset(1'b0, ADDR_CORE_STATUS, '0, delay_ns, value, access_error);
+        if (!access_error && value != expected)
+          sb.fail($sformatf("CORE_STATUS read across a core reset %0.2f ns after its start returned %h, expected %h or apb_pslverr",
+                            delay_ns, value, expected));
+        wait_desc_ready();
+        acknowledge_core_reset();
+
+        // NODE_CMD read
+        reg_write(ADDR_NODE_ADDR, NODE, error);
+        reg_write(ADDR_NODE_DATA_LO, NODE_BEFORE[31:0], error);
+        reg_write(ADDR_NODE_DATA_HI, NODE_BEFORE[63:32], error);
+        delay_ns = node_capture_ns - (10.4 - 0.8 * step) * period_ns;
+        access_across_reset(1'b1, ADDR_NODE_CMD, NODE_CMD_READ, delay_ns, value, access_error);
+        shadow_known = 0;
+        reg_read(ADDR_NODE_DATA_LO, low, error);
+        reg_read(ADDR_NODE_DATA_HI, high, error);
+        if ({high, low} != (access_error ? NODE_BEFORE : NODE_VALUE))
+          sb.fail($sformatf("NODE_CMD read across a core reset %0.2f ns after its start, pslverr %0d, left NODE_DATA %h, expected %h",
+                            delay_ns, access_error, {high, low}, access_error ? NODE_BEFORE : NODE_VALUE));
+        {shadow_hi, shadow_lo} = {high, low};
+        shadow_known = 1;
+        wait_desc_ready();
+        acknowledge_core_reset();
+      end
+      finish_test();
+    endtask
+
+    // REQUEST QUEUE BOUND
+    // New flows of one slice arrive every four cycles and walk twelve levels each. When the input first
+    // stalls for four cycles, at most REQ_DEPTH walks wait in the slice, and OUTSTANDING_MAX are
+    // outstanding in all: those, two walker contexts, two walker buffer entries, two results on their
+    // way to the port and two lookups accepted while the stall built up.
+    task automatic test_queue_bound();
+      localparam int OUTSTANDING_MAX = REQ_DEPTH + 8;
+      localparam int SPACING = 4;
+      localparam int STALL_CYCLES = 4;
+      localparam int FLOWS = 48;
+      int stalled = 0;
+      int outstanding = -1;
+      longint stall_cycle;
+      deadline_ns = 300_000;
+      bring_up(tree_chain12(1));
+      ready_mode = READY_HIGH;
+      wait_quiet();
+      for (int i = 0; i < FLOWS; i++) void'(send(lone_flow(0), EVENT_OPEN, SPACING - 1, "new flow"));
+      while (outstanding < 0 && (desc_queue.size() > 0 || offered != null)) begin
+        @(posedge clk);
+        stalled = desc_valid === 1'b1 && desc_ready === 1'b0 ? stalled + 1 : 0;
+        if (stalled == STALL_CYCLES) begin
+          stall_cycle = cycle;
+          @(negedge clk);
+          outstanding = sb.inflight.size();
+        end
+      end
+      if (outstanding < 0)
+        sb.fail($sformatf("the input never stalled for %0d cycles during %0d new flows of one slice", STALL_CYCLES,
+                          FLOWS));
+      else begin
+        $display("BENCH INFO %s: %0d walks outstanding when the input first stalled for %0d cycles, at cycle %0d",
+                 sb.test_name, outstanding, STALL_CYCLES, stall_cycle);
+        if (outstanding > OUTSTANDING_MAX)
+          sb.fail($sformatf("%0d walks outstanding when the input first stalled for %0d cycles, at most %0d expected",
+                            outstanding, STALL_CYCLES, OUTSTANDING_MAX));
+      end
+      wait_quiet();
+      finish_test();
+    endtask
+
     // RUN
+    // A run takes one test or several separated by commas, each from its own power-on.
     task automatic run();
+      string names [$];
+      int from = 0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       sb.verbose = $test$plusargs("verbose");
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        sb.test_name = names[i];
+        rng.reseed(64'(seed));
+        ready_rng.reseed(64'(seed) + 64'd1000);
+        used_sets.delete();
+        pool.delete();
+        deadline_start_ns = $realtime;
+        case (names[i])
+          "workload": test_workload();
+          "collisions": test_collisions();
+          "rules": test_rules();
+          "backpressure": test_backpressure();
+          "core_reset": test_core_reset();
+          "apb_reset": test_apb_reset();
+          "trees": test_trees();
+          "slots": test_slots();
+          "wbuf": test_wbuf();
+          "queue": test_queue();
+          "pending": test_pending();
+          "random": test_random();
+          "core_response": test_core_response();
+          "queue_bound": test_queue_bound();
+          default: sb.fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
       sb.test_name = test_name;
-      rng.reseed(64'(seed));
-      ready_rng.reseed(64'(seed) + 64'd1000);
-      case (test_name)
-        "workload": test_workload();
-        "collisions": test_collisions();
-        "rules": test_rules();
-        "backpressure": test_backpressure();
-        "core_reset": test_core_reset();
-        "apb_reset": test_apb_reset();
-        "trees": test_trees();
-        "slots": test_slots();
-        "wbuf": test_wbuf();
-        "queue": test_queue();
-        "pending": test_pending();
-        "random": test_random();
-        default: sb.fail($sformatf("unknown test %s", test_name));
-      endcase
       end_run();
     endtask
   endclass
@@ -1948,7 +2119,7 @@ module sgc_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > deadline_ns) begin
+      if ($realtime - deadline_start_ns > deadline_ns) begin
         sb.fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
         bench.end_run();
       end
