@@ -86,6 +86,7 @@ module sgc_tb;
   string test_name = "workload";
   int seed = 1;
   real deadline_ns = 1.0e6;
+  real deadline_start_ns = 0.0;      // start of the current test of the run
 
   longint cycle = 0;
   bit started = 0;                 // the power-on reset has acted, so outputs are judged
@@ -1916,28 +1917,42 @@ module sgc_tb;
     endtask
 
     // RUN
+    // A run takes one test or several separated by commas, each from its own power-on.
     task automatic run();
+      string names [$];
+      int from = 0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       sb.verbose = $test$plusargs("verbose");
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        sb.test_name = names[i];
+        rng.reseed(64'(seed));
+        ready_rng.reseed(64'(seed) + 64'd1000);
+        used_sets.delete();
+        pool.delete();
+        deadline_start_ns = $realtime;
+        case (names[i])
+          "workload": test_workload();
+          "collisions": test_collisions();
+          "rules": test_rules();
+          "backpressure": test_backpressure();
+          "core_reset": test_core_reset();
+          "apb_reset": test_apb_reset();
+          "trees": test_trees();
+          "slots": test_slots();
+          "wbuf": test_wbuf();
+          "queue": test_queue();
+          "pending": test_pending();
+          "random": test_random();
+          default: sb.fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
       sb.test_name = test_name;
-      rng.reseed(64'(seed));
-      ready_rng.reseed(64'(seed) + 64'd1000);
-      case (test_name)
-        "workload": test_workload();
-        "collisions": test_collisions();
-        "rules": test_rules();
-        "backpressure": test_backpressure();
-        "core_reset": test_core_reset();
-        "apb_reset": test_apb_reset();
-        "trees": test_trees();
-        "slots": test_slots();
-        "wbuf": test_wbuf();
-        "queue": test_queue();
-        "pending": test_pending();
-        "random": test_random();
-        default: sb.fail($sformatf("unknown test %s", test_name));
-      endcase
       end_run();
     endtask
   endclass
@@ -1948,7 +1963,7 @@ module sgc_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > deadline_ns) begin
+      if ($realtime - deadline_start_ns > deadline_ns) begin
         sb.fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
         bench.end_run();
       end
