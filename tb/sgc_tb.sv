@@ -1916,6 +1916,102 @@ module sgc_tb;
       end
     endtask
 
+    // A short core reset starts a whole number of clk cycles ahead of the setup edge of a node write, over the
+    // five pclk cycles before it. The write must either be refused and leave the node as it was, or complete
+    // and change it.
+    task automatic test_refused();
+      localparam int RESET_CYCLES = 4;
+      localparam real PCLK_NS = 2.0 * PCLK_HALF_NS;
+      int node = marker_node(1);
+      int last_lead = int'($floor(5.0 * PCLK_NS / period_ns));
+      int refusals = 0;
+      int bank;
+      int write_wait;
+      bit [63:0] held;
+      bit [63:0] written;
+      bit [63:0] found;
+      bit [31:0] value;
+      bit refused;
+      bit error;
+      real planned_ns;
+      real setup_ns;
+      real fall_ns;
+      real lead_ns;
+      real nearest_ns = 0.0;
+      deadline_ns = 200_000;
+      bring_up(tree_standard(1));
+      held = model.node_data[1][node];       // bank 1 is idle once a core reset has cleared G
+      reg_write(ADDR_NODE_ADDR, 32'(node), error);
+
+      for (int lead = 1; lead <= last_lead; lead++) begin
+        written = {32'h5A5A_0000 | 32'(lead), 32'hA5A5_0000 | 32'(lead)};
+        if (written == held) written = ~written;
+        reg_write(ADDR_NODE_DATA_LO, written[31:0], error);
+        reg_write(ADDR_NODE_DATA_HI, written[63:32], error);
+
+        // reset and write
+        // The write is posted at the negedge after the call, so its setup edge is two and a half pclk
+        // cycles later. rst_n can fall at the clk edge that core_reset_pulse waits for or at the next one,
+        // so the lead is measured.
+        write_wait = int'($ceil(((lead + 1) * period_ns - 2.5 * PCLK_NS) / PCLK_NS));
+        if (write_wait < 0) write_wait = 0;
+        @(negedge pclk);
+        planned_ns = $realtime + PCLK_NS * (write_wait + 2.5);
+        fork
+          begin
+            #(planned_ns - (lead + 0.5) * period_ns - $realtime);
+            core_reset_pulse(RESET_CYCLES);
+          end
+          begin
+            repeat (write_wait) @(negedge pclk);
+            node_cmd(NODE_CMD_WRITE, refused);
+          end
+          begin
+            @(negedge rst_n);
+            fall_ns = $realtime;
+          end
+          begin
+            do @(posedge pclk); while (apb_psel !== 1'b1 || apb_paddr != ADDR_NODE_CMD);
+            setup_ns = $realtime;
+          end
+        join
+        lead_ns = setup_ns - fall_ns;
+        if (lead == 1) nearest_ns = lead_ns;
+        if (setup_ns != planned_ns || lead_ns <= (lead - 1) * period_ns || lead_ns >= (lead + 1) * period_ns)
+          sb.fail($sformatf("stimulus: core reset %0.3f ns before the NODE_CMD setup edge at %0.3f ns, planned %0d %s",
+                            lead_ns, setup_ns, lead, $sformatf("clk cycles before %0.3f ns", planned_ns)));
+        refusals += refused;
+
+        // read-back
+        acknowledge_core_reset();
+        bank = 1 - int'(model.gen[0]);
+        node_cmd(NODE_CMD_READ, error);
+        if (error) sb.fail($sformatf("NODE_CMD read of node %0d refused after CORE_RESET_SEEN was cleared", node));
+        reg_read(ADDR_NODE_DATA_LO, value, error);
+        found[31:0] = value;
+        reg_read(ADDR_NODE_DATA_HI, value, error);
+        found[63:32] = value;
+        if (sb.verbose)
+          $display("BENCH INFO core reset %0.3f ns before the setup edge: NODE_CMD write %s, node %0d holds %h", lead_ns,
+                   refused ? "refused" : "completed", node, found);
+        if (refused && found != held)
+          sb.fail($sformatf("core reset %0.3f ns before the setup edge: NODE_CMD write refused with apb_pslverr, %s",
+                            lead_ns, $sformatf("yet node %0d changed from %h to %h", node, held, found)));
+        else if (!refused && found != written)
+          sb.fail($sformatf("core reset %0.3f ns before the setup edge: NODE_CMD write completed without apb_pslverr, %s",
+                            lead_ns, $sformatf("yet node %0d holds %h, not %h", node, found, written)));
+
+        // The bench copy follows the node, so that one fault is reported once.
+        model.node_data[bank][node] = found;
+        {shadow_hi, shadow_lo} = found;
+        held = found;
+        wait_desc_ready();
+      end
+      $display("BENCH INFO refused: %0d core resets from %0.3f to %0.3f ns before the setup edge, %0d writes refused",
+               last_lead, nearest_ns, lead_ns, refusals);
+      finish_test();
+    endtask
+
     // RUN
     // A run takes one test or several separated by commas, each from its own power-on.
     task automatic run();
@@ -1942,6 +2038,7 @@ module sgc_tb;
           "rules": test_rules();
           "backpressure": test_backpressure();
           "core_reset": test_core_reset();
+          "refused": test_refused();
           "apb_reset": test_apb_reset();
           "trees": test_trees();
           "slots": test_slots();
