@@ -56,7 +56,7 @@
       "+test=collisions",
       "+test=rules",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset,refused",
       "+test=apb_reset",
       "+test=trees",
       "+test=slots",

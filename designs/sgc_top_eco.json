@@ -62,7 +62,7 @@
       "+test=collisions,wbuf",
       "+test=rules",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset,refused",
       "+test=apb_reset",
       "+test=trees",
       "+test=slots,queue",
