@@ -1977,7 +1977,8 @@ module sgc_tb;
         join
         lead_ns = setup_ns - fall_ns;
         if (lead == 1) nearest_ns = lead_ns;
-        if (setup_ns != planned_ns || lead_ns <= (lead - 1) * period_ns || lead_ns >= (lead + 1) * period_ns)
+        if (longint'(setup_ns * 1000.0) != longint'(planned_ns * 1000.0) || lead_ns <= (lead - 1) * period_ns ||
+            lead_ns >= (lead + 1) * period_ns)
           sb.fail($sformatf("stimulus: core reset %0.3f ns before the NODE_CMD setup edge at %0.3f ns, planned %0d %s",
                             lead_ns, setup_ns, lead, $sformatf("clk cycles before %0.3f ns", planned_ns)));
         refusals += refused;
