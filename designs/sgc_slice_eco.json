@@ -56,7 +56,7 @@
       "+test=collisions,wbuf",
       "+test=rules",
       "+test=backpressure",
-      "+test=core_reset,core_response",
+      "+test=core_reset,core_response,refused",
       "+test=apb_reset",
       "+test=trees",
       "+test=slots,queue,queue_bound",
