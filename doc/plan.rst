@@ -87,9 +87,20 @@ edge. Then, in order of priority:
 2. Scrub slot: when a scrub slot is owed, the slot is left empty,
    ``desc_ready`` is cleared, and the debt is cleared.
 3. Otherwise ``desc_ready`` is set when ``room`` holds for ``lk[s]`` and
-   ``wb[s]`` of every slice and for ``out``. The extra credit beyond ``u``
-   is needed because the slice of the next descriptor is not known until
-   its hash.
+   ``wb[s]`` of every slice and for ``out``, and no slice has
+   ``REQ_DEPTH`` requests waiting. The extra credit beyond ``u`` is needed
+   because the slice of the next descriptor is not known until its hash.
+
+A lookup that queues nothing returns its credit exactly 5 edges after its
+charge, so a lookup credit still held after that belongs to a request in
+the slice's queue. The ingress keeps the lookup charges of the last 5
+edges for each slice, ``f[s]``, and counts ``LK_CREDITS - lk[s] - f[s]``
+requests waiting, using ``lk[s]`` and ``f[s]`` before the edge. The count
+equals the queue's own, or leads it by one in the cycle of a dequeue,
+whose credit is counted at the next edge. With ``REQ_DEPTH`` requests
+waiting, the pool still holds ``RQ_SKID`` = 7 credits for the lookups in
+flight, so hits to a slice run at full rate until its queue holds
+``REQ_DEPTH``.
 
 ``desc_ready`` is also low while the core is in reset. A pulse on any
 slice's ``ctl_slot_req`` makes a scrub slot owed.
@@ -251,7 +262,11 @@ request falls, and the acknowledge falls after it. A new core access
 starts only when the synchronized acknowledge is low. Its synchronizer
 resets to 1, so after an APB reset the ``pclk`` side waits until the core
 has dropped any acknowledge. The core performs nothing for a request that
-has fallen, which cancels a commit still held by a scrub pass.
+has fallen, which cancels a commit still held by a scrub pass. The
+response registers change only when the core answers, and the core
+answers a request once, so they hold still from before the acknowledge
+rises until the request has fallen. This is what lets the response
+crossing be constrained by a maximum delay alone.
 
 The core reset sets a flag in the ``clk`` domain (its reset value is 1). The
 ``pclk`` side synchronizes it, sets ``CORE_RESET_SEEN`` and raises an
@@ -259,6 +274,17 @@ acknowledge, and the core clears the flag when that acknowledge arrives.
 A reset too short for ``pclk`` to sample is therefore still seen. While
 the flag is set, the core answers every access with an error. The
 synchronized core reset itself gives ``CORE_IN_RESET``.
+
+An access can be open across a core reset. The ``pclk`` side answers it
+with an error as soon as it sees the flag (``abandon``), unless the
+acknowledge of an answer given before the reset arrives first. The core
+therefore never answers a request that was open across its reset: the
+request synchronizer resets to 1 and the core's sequence to a state that
+waits for the request to be seen low before it goes idle. Answering such a
+request again would load the response registers while the ``pclk`` side
+may be taking the earlier answer. While ``CORE_RESET_SEEN`` is set the
+``pclk`` side refuses core accesses itself and starts no request, because
+the core may already have cleared its flag when such a request arrives.
 
 Both resets enter through two-flop synchronizers. The top feeds its
 synchronized core reset to each slice through one more register, placed
@@ -274,6 +300,14 @@ descriptor accepted in every cycle to one slice, 5 credits are held, one
 descriptor is uncharged, and ``room`` needs one more, so a pool needs 7
 to sustain hits. ``WB_CREDITS`` is 8, one more than that. ``LK_CREDITS`` is
 ``REQ_DEPTH + 7``, so that ``REQ_DEPTH`` waiting requests leave 7 for hits.
+The input stops while a slice has ``REQ_DEPTH`` requests waiting (section
+Ingress and credits). The lookups accepted before ``desc_ready`` falls
+still enter the queue, which the 7 spare entries hold: with new flows
+offered to one slice at one every 4 cycles and 12-level walks, the input
+first stops for 4 cycles in a row with at most 20 walks outstanding, that
+is 12 waiting, two walk contexts, the walker's two-entry buffer for the
+slice, two results on their way to the port and the two lookups accepted
+in the 10 cycles before the stop.
 The output pool is held from edge 1 to the handshake at edge 8, counted at
 edge 9: 8 held, 1 uncharged and 1 more give 10, and ``OUT_DEPTH`` is 12.
 
