@@ -272,10 +272,16 @@ Software
 
 Rules are loaded as the interface specification describes: poll
 ``CORE_STATUS`` until the idle bank is drained, write every node, then
-write ``COMMIT``. After any core reset, ``CORE_RESET_SEEN`` is set, node
-writes and commits fail until software clears it, and the whole rule set
-must be loaded again. Until the first commit after a core reset every
+write ``COMMIT``. A core reset sets ``CORE_RESET_SEEN``, and node writes
+and commits then fail until software clears it. The whole rule set must be
+loaded again after a core reset, and until the first commit every
 descriptor gets the default verdict (deny).
+
+An APB reset clears ``CORE_RESET_SEEN`` too, since it is a local register,
+and after power-up the bit may read either value. Software that resets the
+APB side therefore checks the committed bits of ``CORE_STATUS`` (bits 7 and
+8) and loads the rules again when neither bank is committed
+(interface specification, section Resets).
 
 Revision 1.1
 ------------

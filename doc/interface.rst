@@ -169,13 +169,15 @@ Hit timing and ordering
 -----------------------
 
 A descriptor whose flow is cached with a fresh verdict (a fresh hit) is
-answered on a fixed path. With ``vrd_ready`` high, its verdict is
-transferred exactly 8 cycles after its descriptor, which is within the
-limit of 9. With ``desc_valid`` and ``vrd_ready`` held high and only fresh
-hits offered that leave their entry unchanged, ``desc_ready`` stays high
-and one descriptor is accepted in every cycle. The exception is a scrub
-pass, during which ``desc_ready`` falls for one cycle whenever a slice has
-found no free cycle for a scrub step in 256 cycles.
+answered on a fixed path. With ``vrd_ready`` high at every edge since
+``vrd_valid`` was last low, its verdict is transferred exactly 8 cycles
+after its descriptor, which is within the limit of 9. With ``desc_valid``
+and ``vrd_ready`` held high and only fresh hits offered that leave their
+entry unchanged, ``desc_ready`` stays high and one descriptor is accepted
+in every cycle. The exceptions are one cycle for each walk result, which
+takes an empty ingress slot, and a scrub pass, during which ``desc_ready``
+falls for one cycle whenever a slice has found no free cycle for a scrub
+step in 256 cycles, which under full traffic is one cycle in every 262.
 
 A hit that changes its connection state writes its set, and keeps its
 write credit until the slice's write buffer has written the set to memory,
@@ -371,25 +373,25 @@ traffic.
      - ``STATUS``
      - read, write 1 to clear
      - local
-     - ``[0]`` ``CORE_RESET_SEEN`` (sticky), ``[1]`` ``CORE_IN_RESET`` (live, read only)
+     - ``[0]`` ``CORE_RESET_SEEN`` (sticky), ``[1]`` ``CORE_IN_RESET`` (live, read only). Other bits read as 0.
    * - 0x008
      - ``CORE_STATUS``
      - read, write 1 to clear
      - core
      - ``[3:0]`` generation ``G``; ``[4]`` bank 0 drained; ``[5]`` bank 1 drained; ``[6]`` scrub pass or reset clearing running;
        ``[7]`` bank 0 committed; ``[8]`` bank 1 committed; ``[16]`` ``TOO_DEEP``; ``[17]`` ``EMPTY_BANK``;
-       ``[18]`` ``INSTALL_DROPPED``. Bits 16 to 18 are sticky and cleared by writing 1.
+       ``[18]`` ``INSTALL_DROPPED``. Bits 16 to 18 are sticky and cleared by writing 1. Other bits read as 0.
    * - 0x00C
      - ``COMMIT``
      - write
      - core
-     - any write commits the idle bank; refused with ``apb_pslverr`` and no effect while the idle bank is
-       not drained. Reads return 0 locally.
+     - any write commits the idle bank; while the idle bank is not drained it is refused with ``apb_pslverr``
+       after the crossing, without waiting for a scrub pass, and has no effect. Reads return 0 locally.
    * - 0x010
      - ``NODE_ADDR``
      - read, write
      - local
-     - ``[9:0]`` node index
+     - ``[9:0]`` node index. ``[31:10]`` read as 0, writes to them are ignored.
    * - 0x014
      - ``NODE_DATA_LO``
      - read, write
@@ -410,13 +412,15 @@ traffic.
      - ``DROP_COUNT``
      - read
      - core
-     - ``[8s+7:8s]`` install drops of slice ``s``, saturating at 255, cleared by a core reset
+     - ``[8s+7:8s]`` install drops of slice ``s``, saturating at 255, cleared by a core reset. Writes
+       complete at once and have no effect.
 
 Node reads and writes address the idle bank only, which is ``!G[0]``. The
 block counts, for each bank, the accepted descriptors of that bank's
 generation parity whose verdict has not yet reached the merge stage. A
 bank is drained when its count is zero. A ``NODE_CMD`` access finding the
-idle bank not drained completes at once with ``apb_pslverr`` and no effect.
+idle bank not drained is refused with ``apb_pslverr`` after the crossing
+and has no effect.
 Software polls the drained bit of ``CORE_STATUS`` and repeats the access.
 The access is never held, because the count of a bank can stay above zero
 for as long as ``vrd_ready`` is low.
@@ -427,9 +431,9 @@ accepted from the next cycle on are stamped with the new generation.
 Descriptors already accepted keep their stamp and are walked in the bank
 that was active when they arrived. A commit waits, with ``apb_pready``
 low, until the previous scrub pass, or the clearing after a core reset,
-has finished in every slice. A commit
-that finds the idle bank not drained completes at once with
-``apb_pslverr`` and no effect. Without this rule, a walk of an old
+has finished in every slice. A commit that finds the idle bank not
+drained is refused with ``apb_pslverr`` after the crossing, without waiting
+for a scrub pass, and has no effect. Without this rule, a walk of an old
 generation held behind ``vrd_ready`` could install its verdict after
 several further commits, and its 4-bit generation would then read as
 current. Software that loads rules as below never meets the refusal,
@@ -453,18 +457,21 @@ Concurrent requests
    * - two operations on one set, at any distance in cycles
      - performed in arrival order at the slice, each seeing all earlier ones
    * - a walk's install and a lookup of the same set
-     - performed in arrival order; the walker's operation takes an empty
-       ingress slot, so they never arrive together
+     - performed in arrival order. The walk's operation takes the ingress slot
+       of an edge at which ``desc_ready`` is low and follows a hit's path from
+       there. Its verdict is transferred 8 cycles later with ``vrd_ready``
+       high. Descriptors accepted after that edge see the install, and earlier
+       ones do not.
    * - two walk requests for one entry (pending hit after a miss or stale hit)
      - only the first carries install rights; both verdicts are returned
    * - an install against an entry that is no longer pending with its generation
      - dropped and counted
    * - ``NODE_CMD`` against a bank that is not drained
-     - ``apb_pslverr``, no effect
+     - ``apb_pslverr`` after the crossing, no effect
    * - ``COMMIT`` during a scrub pass
      - held until the pass ends in every slice, then performed
    * - ``COMMIT`` against an idle bank that is not drained
-     - ``apb_pslverr``, no effect
+     - ``apb_pslverr`` after the crossing, also during a scrub pass, no effect
    * - a commit and a descriptor in the same cycle
      - the descriptor accepted at the commit's edge has the old generation
    * - verdicts of fresh hits
@@ -488,7 +495,9 @@ cycles, before ``desc_ready`` rises again, about 260 cycles after
 short it is, and ``CORE_IN_RESET`` reads 1 while it lasts. A core access
 that is open during the reset, or started before ``CORE_RESET_SEEN`` is
 cleared, completes with ``apb_pslverr`` and no effect. This keeps a rule
-load that a core reset cut from landing half in each bank. Local
+load that a core reset cut from landing half in each bank. Such an access
+does not wait for the reset to end, and one already open when ``rst_n``
+falls completes within five ``pclk`` cycles after the fall. Local
 registers are not affected.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) returns the local
@@ -498,6 +507,14 @@ until the second ``pclk`` edge after it rises (``apb_pready`` is low). An
 access started in that time waits. A core access that has not been performed is cancelled. Once the
 reset ends, the first core access waits until the core has confirmed the
 cancellation. Classification goes on without a break.
+
+``CORE_RESET_SEEN`` is a local register, so an APB reset clears it, and
+node writes and commits are accepted again unless a core reset sets it
+again. A core reset that begins while the APB reset is held, or later, is
+reported once the APB reset ends. After power-up the bit may read either
+value. Software that resets the APB side therefore learns of lost rules
+from ``CORE_STATUS`` bits 7 and 8, which a core reset clears, and loads the
+rules again when neither bank is committed.
 
 Test ports
 ----------
