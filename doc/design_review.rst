@@ -45,8 +45,10 @@ First review
        at about 400 per 1,000 cycles.
      - serious
      - The queue holds ``REQ_DEPTH`` requests plus 7 skid entries, derived
-       from the credit round trip in the plan's section Sizes.
-     - bench ``queue``
+       from the credit round trip in the plan's section Sizes. The input
+       stops once ``REQ_DEPTH`` requests wait, so the 7 stay with hits.
+     - bench ``queue``; bench ``queue_bound`` (walks outstanding at the
+       first stop)
    * - R4
      - The output register and the handshake were counted as one edge, and
        walk verdicts meeting hits at the merge pushed hits to 10 cycles.
@@ -66,7 +68,8 @@ First review
      - serious
      - A core reset sets ``CORE_RESET_SEEN``, and node writes and commits
        fail until software clears it and reloads.
-     - bench ``core_reset``
+     - bench ``core_reset``; bench ``refused`` (a node write refused after
+       a core reset has no effect)
    * - R7
      - An evicted allowed, established flow leaves its result and state to
        the denied flow that takes its way.

@@ -490,15 +490,20 @@ descriptors and verdicts in flight are discarded. A descriptor accepted
 in the two cycles before that is discarded with them. ``G`` returns to 0 and both banks are marked not
 committed. Node memory keeps its contents but is unused until the next
 commit. Each slice then clears its metadata memories, which takes 256
-cycles, before ``desc_ready`` rises again, about 260 cycles after
+cycles, before ``desc_ready`` rises again, 266 cycles after
 ``rst_n`` rises. On the APB side the reset sets ``CORE_RESET_SEEN``, however
 short it is, and ``CORE_IN_RESET`` reads 1 while it lasts. A core access
 that is open during the reset, or started before ``CORE_RESET_SEEN`` is
 cleared, completes with ``apb_pslverr`` and no effect. This keeps a rule
 load that a core reset cut from landing half in each bank. Such an access
 does not wait for the reset to end, and one already open when ``rst_n``
-falls completes within five ``pclk`` cycles after the fall. Local
-registers are not affected.
+falls completes within five ``pclk`` cycles after the fall. An access
+that completes within four ``pclk`` cycles after ``rst_n`` falls may have
+been performed before the reset reached the core. It then completes
+without ``apb_pslverr``, or with it when the reset cut the core's
+acknowledge before that crossed. A ``COMMIT`` performed so is undone by
+the reset, which ``CORE_RESET_SEEN`` reports. Local registers are not
+affected.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) returns the local
 registers to 0. It also enters through a two-flop synchronizer, and no
@@ -510,8 +515,10 @@ cancellation. Classification goes on without a break.
 
 ``CORE_RESET_SEEN`` is a local register, so an APB reset clears it, and
 node writes and commits are accepted again unless a core reset sets it
-again. A core reset that begins while the APB reset is held, or later, is
-reported once the APB reset ends. After power-up the bit may read either
+again. This also clears the report of a core reset that began four or
+more ``pclk`` cycles before the APB reset took hold (its third ``pclk``
+edge). A core reset that begins three ``pclk`` cycles before that edge, or
+later, is reported once the APB reset ends. After power-up the bit may read either
 value. Software that resets the APB side therefore learns of lost rules
 from ``CORE_STATUS`` bits 7 and 8, which a core reset clears, and loads the
 rules again when neither bank is committed.

@@ -307,7 +307,8 @@ offered to one slice at one every 4 cycles and 12-level walks, the input
 first stops for 4 cycles in a row with at most 20 walks outstanding, that
 is 12 waiting, two walk contexts, the walker's two-entry buffer for the
 slice, two results on their way to the port and the two lookups accepted
-in the 10 cycles before the stop.
+in the 10 cycles before the stop. The bench's ``queue_bound`` test
+measures 17 in both revisions and at 1 GHz.
 The output pool is held from edge 1 to the handshake at edge 8, counted at
 edge 9: 8 held, 1 uncharged and 1 more give 10, and ``OUT_DEPTH`` is 12.
 
