@@ -14,6 +14,10 @@ unchecked.
      - figures from
      - run record
      - configurations signed off
+   * - 3.1
+     - ``67ebe2e``
+     - ``2026-12-23-release-3.1``
+     - five; ``sgc_top_eco`` open (frozen list, see the run record) (record run only, not yet released from a fresh clone)
    * - 3.0
      - ``a491bdb``
      - ``2026-12-22-release-3.0``
@@ -46,6 +50,32 @@ commit carries its own flow, constraints and recorded figures
 (``runs/signoff.csv``), so the sign-off command's record check holds that
 release's run to that release's figures; the testbench and the lock are
 the same for every release from 2.0.1 on.
+
+Release 3.1
+-----------
+
+Release 3.1 was recorded at ``67ebe2e`` with ``SIGNOFF_FLAGS=--record`` in
+a development build and has not yet been released from a fresh clone. It
+mends three faults of the RTL in every configuration and lays all six out
+again by a new run on release 3.0's footprint (run record
+``2026-12-23-release-3.1``):
+
+* The core no longer answers a request that was open across its reset,
+  so the held APB response cannot change while the ``pclk`` side takes it.
+* The ingress stops the input while a slice has ``REQ_DEPTH`` = 12 walk
+  requests waiting, as the interface specification states (was 19).
+* The ``pclk`` side starts no core access while ``CORE_RESET_SEEN`` is
+  set, so a refused access is never performed.
+* The slices' scrub flags are registered before the core's access
+  sequence, which a held commit sees one cycle later.
+
+The bench has three new tests (``core_response``, ``queue_bound`` and
+``refused``) and the assertion ``response_held``. The interface
+specification states twelve points that were open or wrong (resets,
+refusals, slot use), among them that ``desc_ready`` rises 266 cycles after
+a core reset (was about 260, now 4 cycles later because of the new stop).
+The top's own boundary timing check misses its 1 ps bar by 2.2 ps and is
+listed in ``signoff/pending``. Hand-off views were not built again.
 
 Release 3.0
 -----------

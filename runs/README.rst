@@ -188,3 +188,15 @@ the corner the run timed. Placement runs use ideal clocks.
      - 2 (top, first pass)
      - 0
      - 4,275 slice, 2,588 top
+   * - ``2026-12-23-release-3.1``
+     - slice, top, three revisions
+     - three RTL faults mended, every configuration laid out again by a new
+       run and recorded (PASS with ``--record`` for five; ``sgc_top_eco``
+       failed only its frozen list, corrected and passing alone)
+     - +55 slice, +144 top; revision 1.1 +11 slice, +145 top; grade +33
+       slice, +45 top (first layout of the grade top -34, mended)
+     - 0
+     - +5.1 slice, +4.1 top (FF); grade +5.0 slice, +4.1 top
+     - 3 (top, first pass)
+     - 0
+     - 4,275 slice, 2,550 top

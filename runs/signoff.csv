@@ -9,7 +9,7 @@ sgc_slice,excepted_endpoints,0
 sgc_slice,exceptions,2
 sgc_slice,hold_slack_ns,0.005089
 sgc_slice,period_ns,1.25
-sgc_slice,power_mw,37.5147
+sgc_slice,power_mw,37.5154
 sgc_slice,setup_slack_ns,0.055193
 sgc_slice,synth_cells,18373
 sgc_slice,timed_endpoints,33064
@@ -24,7 +24,7 @@ sgc_slice_1ghz,excepted_endpoints,0
 sgc_slice_1ghz,exceptions,2
 sgc_slice_1ghz,hold_slack_ns,0.004953
 sgc_slice_1ghz,period_ns,1
-sgc_slice_1ghz,power_mw,46.5303
+sgc_slice_1ghz,power_mw,46.5253
 sgc_slice_1ghz,setup_slack_ns,0.033408
 sgc_slice_1ghz,synth_cells,18480
 sgc_slice_1ghz,timed_endpoints,33068
@@ -40,7 +40,7 @@ sgc_slice_eco,excepted_endpoints,0
 sgc_slice_eco,exceptions,2
 sgc_slice_eco,hold_slack_ns,0.00506
 sgc_slice_eco,period_ns,1.25
-sgc_slice_eco,power_mw,37.5178
+sgc_slice_eco,power_mw,37.5185
 sgc_slice_eco,setup_slack_ns,0.010954
 sgc_slice_eco,synth_cells,18418
 sgc_slice_eco,timed_endpoints,33068
@@ -48,49 +48,49 @@ sgc_slice_eco,wire_length_um,266067
 sgc_top,bench_hit_latency_max_cycles,8
 sgc_top,bench_hit_lookups_per_kcycle,1000
 sgc_top,bench_walk_interval_cycles,14
-sgc_top,cell_area_um2,2588.39
+sgc_top,cell_area_um2,2550.06
 sgc_top,core_area_um2,120770
 sgc_top,die_area_um2,124141
 sgc_top,excepted_endpoints,898
 sgc_top,exceptions,20
-sgc_top,hold_slack_ns,0.00416
+sgc_top,hold_slack_ns,0.004103
 sgc_top,max_delays_ns,1.25
 sgc_top,period_ns,1.25
-sgc_top,power_mw,190.698
-sgc_top,setup_slack_ns,0.156597
-sgc_top,synth_cells,9348
-sgc_top,timed_endpoints,19924
-sgc_top,wire_length_um,555062
+sgc_top,power_mw,190.623
+sgc_top,setup_slack_ns,0.14438
+sgc_top,synth_cells,9418
+sgc_top,timed_endpoints,20008
+sgc_top,wire_length_um,551150
 sgc_top_1ghz,bench_hit_latency_max_cycles,8
 sgc_top_1ghz,bench_hit_lookups_per_kcycle,1000
 sgc_top_1ghz,bench_walk_interval_cycles,14
-sgc_top_1ghz,cell_area_um2,2701.44
+sgc_top_1ghz,cell_area_um2,2690.75
 sgc_top_1ghz,core_area_um2,120770
 sgc_top_1ghz,die_area_um2,124141
 sgc_top_1ghz,excepted_endpoints,902
 sgc_top_1ghz,exceptions,20
-sgc_top_1ghz,hold_slack_ns,0.004135
+sgc_top_1ghz,hold_slack_ns,0.004123
 sgc_top_1ghz,max_delays_ns,1
 sgc_top_1ghz,period_ns,1
-sgc_top_1ghz,power_mw,236.543
-sgc_top_1ghz,setup_slack_ns,0.024253
-sgc_top_1ghz,synth_cells,9435
-sgc_top_1ghz,timed_endpoints,19944
-sgc_top_1ghz,wire_length_um,556584
+sgc_top_1ghz,power_mw,236.574
+sgc_top_1ghz,setup_slack_ns,0.044855
+sgc_top_1ghz,synth_cells,9431
+sgc_top_1ghz,timed_endpoints,20028
+sgc_top_1ghz,wire_length_um,565181
 sgc_top_eco,bench_hit_latency_max_cycles,8
 sgc_top_eco,bench_hit_lookups_per_kcycle,1000
 sgc_top_eco,bench_walk_interval_cycles,14
-sgc_top_eco,cell_area_um2,2590.3
+sgc_top_eco,cell_area_um2,2552.17
 sgc_top_eco,core_area_um2,120770
 sgc_top_eco,die_area_um2,124141
-sgc_top_eco,eco_cells_changed,20
+sgc_top_eco,eco_cells_changed,24
 sgc_top_eco,excepted_endpoints,902
 sgc_top_eco,exceptions,20
-sgc_top_eco,hold_slack_ns,0.00416
+sgc_top_eco,hold_slack_ns,0.004103
 sgc_top_eco,max_delays_ns,1.25
 sgc_top_eco,period_ns,1.25
-sgc_top_eco,power_mw,190.717
-sgc_top_eco,setup_slack_ns,0.156596
-sgc_top_eco,synth_cells,9406
-sgc_top_eco,timed_endpoints,19944
-sgc_top_eco,wire_length_um,555914
+sgc_top_eco,power_mw,190.642
+sgc_top_eco,setup_slack_ns,0.144672
+sgc_top_eco,synth_cells,9493
+sgc_top_eco,timed_endpoints,20028
+sgc_top_eco,wire_length_um,552158
