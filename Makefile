@@ -286,7 +286,7 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/6_final.odb flow/common/abstrac
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null
 
 # One session for each corner, so that each view carries its own clock-to-output.
-$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC_FUNC) flow/common/timing_view.tcl
+$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC_FUNC) flow/common/timing_view.tcl flow/common/view_checks.py
 	@mkdir -p $(@D)
 	LIB_FILES="$(LIBS_$*)" VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(SLICE_DIR)/6_final.spef VIEW_LIB=$@ \
 	  $(PNR) $(PNR_LOG) $(SLICE_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null

@@ -18,8 +18,10 @@ set_case_analysis 0 [get_ports scan_en]
 # PORTS
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+# The timing views leave the ports' drivers out: the model would count the clock port's driver into every arc,
+# and each check of the view is compared with the block's own timing from an ideal transition at the input.
 if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 4 $outputs

@@ -22,9 +22,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The timing views leave the clock ports' driver out, which the model would otherwise count into every arc.
+# The timing views leave the ports' drivers out: the model would count the clock ports' driver into every arc,
+# and each check of the view is compared with the level's own timing from an ideal transition at the input.
 if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 }
 set_load 4 [all_outputs]

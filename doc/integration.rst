@@ -72,8 +72,9 @@ for the top and one for the slice in each:
        the slice's signal pins on the south edge
    * - ``NAME_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, each written in a session with only its own corner,
-       with the level's derates and without the clock ports' driving cell
-       (see Timing across the boundary)
+       with the level's derates and without the ports' driving cells, each
+       check compared with the level's own timing (see Timing across the
+       boundary)
    * - ``NAME.v``
      - final netlist with scan stitched
    * - ``NAME.spef``
@@ -129,7 +130,7 @@ Timing across the boundary
 
 Each timing model is written from the final SPEF with its own level's
 derates in effect, in a session with only its corner loaded and without
-the clock ports' driving cell. The model's setup and hold checks at the
+the ports' driving cells. The model's setup and hold checks at the
 inputs then hold the level's derated clock tree and data paths, as flat
 timing does, while its delay arcs (clock to output) come out underated.
 Read a model the way the top reads the slices:
@@ -148,6 +149,24 @@ through the model, each then meets its bound with margin to spare, which
 makes the model pessimistic on these two pins only (at SS, 32 ps at
 ``rst_n`` and 16 ps at ``presetn``, against no more than 0.7 ps at any
 other port, in run ``2026-12-22-release-2.1``).
+
+The model writer leaves out paths that run through a full adder's carry
+output into its sum output (the arc from ``CON`` to ``SN`` of ``FAx1``),
+so a check whose worst path takes that arc reads better in the model than
+in the level's own timing. The session that writes each model therefore
+also times every data input's worst setup and hold path to a register of
+the same clock, from an ideal transition and with the clock uncertainty at
+0 as the model has it, and moves each check table of the model that reads
+better than that timing by the difference (``flow/common/view_checks.py``;
+the figures are in each model's log). In the slices of both revisions at
+800 MHz this moves one table per corner: the setup check of ``rq_credit``
+for a rising input, by 5.03 ps at SS, 1.23 ps at TT and 0.11 ps at FF
+(revision 1.1: 5.02, 1.23 and 0.13 ps), in the development build of
+release 3.2.
+Every other check of either level reads at most 0.64 ps worse in its model
+than in the level's own timing, and none better by more than 0.05 ps,
+which is left as it is. The grade's slice and the top of either
+revision move none.
 
 A model shows the wire between a port and its first cell only as pin
 capacitance. The top's port buffers are therefore held beside their pins

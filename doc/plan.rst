@@ -968,6 +968,20 @@ either revision; the pessimism that this costs is at most 1.12 ps of setup
 ``2026-12-22-release-2.1`` they read setup at most 0.06 ps and hold at
 most 0.01 ps better than flat timing.
 
+On the top laid out for release 3.1 the report read setup into
+``u_slice1`` 3.18 ps better through the views, at ``rq_credit``: the model
+writer leaves out the path through the carry output of a full adder into
+its sum output (``FAx1``, ``CON`` to ``SN``), so the view's setup check
+for a rising ``rq_credit`` was 5.0 ps below the slice's own timing, at
+every input slew. Since release 3.2 each view's checks are compared with
+the level's own timing in the session that writes it, and a check that
+reads better is moved up to it (integration notes, section Timing across
+the boundary). The same report read setup into the top 1.19 ps better
+through the views at ``u_slice3``, on the path from ``wb_credit[0]`` to
+``desc_ready``; it arose at the first gate after the slice's pin, whose
+net carried 25.4 fF, and was not traced further. On the top laid out again
+the largest difference is 0.45 ps (development build of release 3.2).
+
 With the optimism gone the top's guard falls from 10 ps to 4 ps: the 2.8
 ps gap between the router's extraction and timer and the final ones (the
 largest over the top's hold ends, measured in a development build while

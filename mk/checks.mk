@@ -97,12 +97,14 @@ endef
 
 .PHONY: checks-selftest selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop selftest-vt selftest-outline \
         selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
-  selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
+  selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports \
+  selftest-view-checks
 
 checks-selftest: selftest-hold-classes selftest-hold-skew selftest-scan-cut selftest-scan-check selftest-scan-enable selftest-xprop \
   selftest-vt selftest-outline \
   selftest-gds-structures selftest-flat-timing selftest-flat-hold selftest-flat-parasitics \
-  selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports
+  selftest-flat-clock selftest-boundary-views selftest-boundary-setup selftest-boundary-flat selftest-view-ports \
+  selftest-view-checks
 
 selftest-scan-cut:
 	python3 checks/faults.py cut-chain $(SLICE_CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut/$(SLICE).v
@@ -227,6 +229,17 @@ selftest-view-ports:
 	python3 checks/faults.py fast-view-output $(TOP_DIR)/abstract/$(TOP)_SS.lib $(VIEW_PORTS_SELFTEST_LIB) --name desc_ready --value 5
 	$(call expect_failure,view_ports,$(VIEW_PORTS_SELFTEST) && $(VIEW_PORTS) $(SELFTEST_DIR)/view_ports/table.rpt --checks setup,\
 	  the view reads setup [0-9.]* ps better than own timing at desc_ready)
+
+# The correction of the slice's slow view against the slice's own timing, with one input's slack 100 ps off, so
+# that the view and the block's timing no longer read the same check
+VIEW_CHECKS_SELFTEST := $(SELFTEST_DIR)/view_checks/$(SLICE)_SS
+
+selftest-view-checks: $(SLICE_DIR)/abstract/$(SLICE)_SS.lib
+	@rm -rf $(SELFTEST_DIR)/view_checks && mkdir -p $(SELFTEST_DIR)/view_checks
+	cp $< $(VIEW_CHECKS_SELFTEST).lib
+	awk 'NR == 1 { $$8 = $$8 + 100 } { print }' $<.checks > $(VIEW_CHECKS_SELFTEST).checks
+	$(call expect_failure,view_checks,python3 flow/common/view_checks.py $(VIEW_CHECKS_SELFTEST).lib \
+	  $(VIEW_CHECKS_SELFTEST).checks,more than 25 apart)
 
 # Hand-off constraints of the slice without the output delays of one port, which leaves that port unconstrained
 HANDOFF_SELFTEST_SDC := $(SELFTEST_DIR)/handoff_sdc/$(SLICE).func.sdc

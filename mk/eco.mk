@@ -100,7 +100,7 @@ $(ECO_SLICE_DIR)/abstract/$(SLICE).lef: $(ECO_SLICE_DIR)/6_final.odb flow/common
 	@mkdir -p $(@D)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(ECO_SLICE_DIR)/logs/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null
 
-$(ECO_SLICE_DIR)/abstract/$(SLICE)_%.lib: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/6_final.spef $(SLICE_SDC_FUNC) flow/common/timing_view.tcl
+$(ECO_SLICE_DIR)/abstract/$(SLICE)_%.lib: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/6_final.spef $(SLICE_SDC_FUNC) flow/common/timing_view.tcl flow/common/view_checks.py
 	@mkdir -p $(@D)
 	LIB_FILES="$(LIBS_$*)" FAST_LIB_FILES= VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(ECO_SLICE_DIR)/6_final.spef VIEW_LIB=$@ \
 	  $(PNR) $(PNR_LOG) $(ECO_SLICE_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null

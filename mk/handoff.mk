@@ -10,7 +10,7 @@ $(TOP_DIR)/abstract/$(TOP).lef: $(TOP_DIR)/6_final.odb flow/common/abstract_lef.
 	@mkdir -p $(@D)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ THREADS=4 $(PNR) $(PNR_LOG) $(TOP_DIR)/logs/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null
 
-$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SDC_FUNC) flow/common/timing_view.tcl
+$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SDC_FUNC) flow/common/timing_view.tcl flow/common/view_checks.py
 	@mkdir -p $(@D)
 	LIB_FILES="$(TOP_LIBS_$*)" VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(TOP_DIR)/6_final.spef VIEW_LIB=$@ THREADS=4 \
 	  $(PNR) $(PNR_LOG) $(TOP_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null
@@ -19,7 +19,7 @@ $(ECO_TOP_DIR)/abstract/$(TOP).lef: $(ECO_TOP_DIR)/6_final.odb flow/common/abstr
 	@mkdir -p $(@D)
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ THREADS=4 $(PNR) $(PNR_LOG) $(ECO_TOP_DIR)/logs/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null
 
-$(ECO_TOP_DIR)/abstract/$(TOP)_%.lib: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(ECO_TOP_SDC_FUNC) flow/common/timing_view.tcl
+$(ECO_TOP_DIR)/abstract/$(TOP)_%.lib: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.spef $(ECO_TOP_SDC_FUNC) flow/common/timing_view.tcl flow/common/view_checks.py
 	@mkdir -p $(@D)
 	LIB_FILES="$(ECO_TOP_LIBS_$*)" FAST_LIB_FILES= VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(ECO_TOP_DIR)/6_final.spef VIEW_LIB=$@ \
 	  THREADS=4 $(PNR) $(PNR_LOG) $(ECO_TOP_DIR)/logs/abstract_$*.log flow/common/timing_view.tcl > /dev/null
