@@ -41,7 +41,8 @@ signoff-top-$(GRADE): signoff-slice-$(GRADE) $(TOP_DIR)/6_final.def
 signoff-$(GRADE)-scripts: signoff-top-$(GRADE)
 	$(GRADE_MAKE) own-checks vt-budget footprint top-flat-timing top-flat-clock top-boundary-timing top-view-ports \
 	  placed-cells selftest-footprint selftest-vt-budget \
-	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top_$(GRADE) SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice_$(GRADE)
+	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top_$(GRADE) SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice_$(GRADE) -k \
+	  || echo "grade $(GRADE) (make signoff-$(GRADE)-scripts)" >> $(SIGNOFF_MISSES)
 
 # The grade's own targets, defined only in the second make
 ifneq ($(GRADE),)

@@ -9,18 +9,27 @@
 # Flags for every whole run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 
+# An own check that misses does not stop the run: each part's own checks run to the end (make -k), a part with a
+# miss is listed in SIGNOFF_MISSES, the later configurations are still built and signed off, and the whole run
+# fails at its end. A sign-off verdict of FAIL stops the run where it stands.
+SIGNOFF_MISSES := build/signoff/own_checks.missed
+
 signoff: signoff-scripts signoff-eco-scripts signoff-1ghz-scripts
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "error: own checks missed in:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: every sign-off run passed, and every own check of each part"
 
 signoff-slice: slice-final slice-gds slice-abstract slice-picture
+	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/sgc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice top-final top-gds top-picture
 	$(SIGNOFF) run signoff/sgc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: signoff-top
-	$(MAKE) own-checks top-flat-timing top-flat-clock top-boundary-timing top-view-ports placed-cells hold-classes \
+	$(MAKE) -k own-checks top-flat-timing top-flat-clock top-boundary-timing top-view-ports placed-cells hold-classes \
 	  checks-selftest \
-	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice
+	  TOP_SIGNOFF_TIMING=build/signoff/sgc_top SLICE_SIGNOFF_TIMING=build/signoff/sgc_slice \
+	  || echo "revision 1.0 (make signoff-scripts)" >> $(SIGNOFF_MISSES)
 
 # The default goal builds the top as well.
 all: top-gds top-picture
@@ -32,8 +41,9 @@ signoff-top-eco: signoff-slice-eco eco-top eco-top-gds
 	$(SIGNOFF) run signoff/sgc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco-scripts: signoff-top-eco
-	$(MAKE) eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-timing eco-top-view-ports eco-placed-cells \
-	  selftest-bench-stimulus
+	$(MAKE) -k eco-own-checks eco-flat-timing eco-flat-clock eco-boundary-timing eco-top-view-ports eco-placed-cells \
+	  selftest-bench-stimulus \
+	  || echo "revision 1.1 (make signoff-eco-scripts)" >> $(SIGNOFF_MISSES)
 
 # PLACED CELLS
 # Each level's placed cells by the step that made them, counted as sign-off counts them; the top's report adds
