@@ -84,13 +84,13 @@ reason = "the interface specification, section APB port and registers, ignores p
 # The ECO is judged against the routed base top. The clock tree gains the enable register and its two
 # synchronizer flops on existing leaves. The removed cells are the gates of the replaced cones (the CTRL read
 # data and its inverters) and the tie cells that held the slices' cfg_spare low. The names follow the base
-# layout of release 3.1.
+# layout of release 3.2.
 [frozen]
 start = "build/sgc_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_apb.ctrl_fast_path$_DFFE_PP_", "u_fast_path_sync.first_stage$_DFF_P_", "u_fast_path_sync.second_stage$_DFF_P_",
-  "_12272_", "_12273_", "_12298_", "_16043_", "rebuffer22802", "rebuffer22803", "u_slice0_20070", "u_slice2_20069",
-  "u_slice3_20071"]
+  "_12272_", "_12273_", "_12298_", "_16043_", "rebuffer22755", "rebuffer22756", "u_slice0_20080", "u_slice2_20079",
+  "u_slice3_20081"]
 reason = "revision 1.1 adds the fast path enable and its synchronizer on existing clock leaves, and replaces the logic cones of the outputs whose function changed; every other cell keeps its place"
 
 [[goal]]
