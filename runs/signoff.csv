@@ -80,17 +80,17 @@ sgc_top_1ghz,wire_length_um,565181
 sgc_top_eco,bench_hit_latency_max_cycles,8
 sgc_top_eco,bench_hit_lookups_per_kcycle,1000
 sgc_top_eco,bench_walk_interval_cycles,14
-sgc_top_eco,cell_area_um2,2552.17
+sgc_top_eco,cell_area_um2,2578.09
 sgc_top_eco,core_area_um2,120770
 sgc_top_eco,die_area_um2,124141
-sgc_top_eco,eco_cells_changed,24
+sgc_top_eco,eco_cells_changed,23
 sgc_top_eco,excepted_endpoints,902
 sgc_top_eco,exceptions,20
-sgc_top_eco,hold_slack_ns,0.004103
+sgc_top_eco,hold_slack_ns,0.004152
 sgc_top_eco,max_delays_ns,1.25
 sgc_top_eco,period_ns,1.25
-sgc_top_eco,power_mw,190.642
-sgc_top_eco,setup_slack_ns,0.144672
+sgc_top_eco,power_mw,190.658
+sgc_top_eco,setup_slack_ns,0.163189
 sgc_top_eco,synth_cells,9493
 sgc_top_eco,timed_endpoints,20028
-sgc_top_eco,wire_length_um,552158
+sgc_top_eco,wire_length_um,552964
