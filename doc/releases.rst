@@ -14,6 +14,10 @@ unchecked.
      - figures from
      - run record
      - configurations signed off
+   * - 3.2
+     - ``9087385``
+     - ``2026-12-23-release-3.2``
+     - all six (release run from ``9087385``)
    * - 3.1
      - ``67ebe2e``
      - ``2026-12-23-release-3.1``
@@ -50,6 +54,35 @@ commit carries its own flow, constraints and recorded figures
 (``runs/signoff.csv``), so the sign-off command's record check holds that
 release's run to that release's figures; the testbench and the lock are
 the same for every release from 2.0.1 on.
+
+Release 3.2
+-----------
+
+Release 3.2 was recorded at ``9087385`` (``sgc_top_eco`` renewed there;
+the other five records stand from release 3.1, and this release's
+figures lie within 2% of them) and released from the same commit: one
+clean ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone gave
+``SIGNOFF PASS`` for all six configurations, with every own script and
+self-test passing, and ``make handoff`` in the same build passed.
+It completes release 3.1 (run record ``2026-12-23-release-3.2``):
+
+* The slices' timing views are compared, in the session that writes them,
+  with the slice's own timing, and a check that reads better in the view
+  is moved up to it. The view writer leaves out the path through a full
+  adder's carry output into its sum output, so the setup check of
+  ``rq_credit`` read 5.0 ps better in the view than in the slice (at SS).
+  The views are now written without the ports' driving cells.
+* Both 800 MHz tops were laid out again on the corrected views: setup
+  +163.2 ps (was +144.4), hold +4.1 ps, 14,497 cells (was 14,622). The
+  top's own boundary timing check, which release 3.1 missed by 2.2 ps,
+  passes on every top, and ``signoff/pending`` is gone.
+* Revision 1.1's frozen list names the cells that its ECO removes from
+  the new base top; its ECO adds 23 cells (was 24).
+* A whole ``make signoff`` runs every configuration even when an own check
+  misses, and then fails.
+
+The slices, revision 1.1's slice ECO and the whole grade are equal to
+release 3.1's.
 
 Release 3.1
 -----------

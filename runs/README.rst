@@ -200,3 +200,15 @@ the corner the run timed. Placement runs use ideal clocks.
      - 3 (top, first pass)
      - 0
      - 4,275 slice, 2,550 top
+   * - ``2026-12-23-release-3.2``
+     - slice, top, three revisions
+     - slices' timing views corrected against the slice's own timing, both
+       800 MHz tops laid out again, released from a fresh clone
+       (SIGNOFF PASS for all six with ``--release``)
+     - +55 slice, +163 top; revision 1.1 +11 slice, +163 top; grade +33
+       slice, +45 top
+     - 0
+     - +5.1 slice, +4.1 top (FF); grade +5.0 slice, +4.1 top
+     - 4 (top, first pass)
+     - 0
+     - 4,275 slice, 2,576 top
