@@ -16,10 +16,12 @@ The cause
 
 The slice alone, read in the session that writes its slow view, gives
 each input's setup and hold constraint from its own timing; set beside
-the view's tables at the same slews, each of the other 465 setup checks
-read the same or up to 0.34 ps worse in the view. The one that read better
-was the setup check of ``rq_credit`` for a rising input: 7.57 ps in the view against 12.60 ps in the slice's own
-timing, at every input slew. Its worst path runs::
+the view's tables at the same slews, every other check of the 932 read at
+most 0.31 ps worse in the view and none more than 0.05 ps better (SS, from
+an ideal transition). The one that read better was the setup check of
+``rq_credit`` for a rising input: 7.57 ps in the view against 12.60 ps in
+the slice's own timing, and 5.0 ps apart at each of the three input slews
+compared (0, 12.7 and 174 ps). Its worst path runs::
 
     rq_credit -> input5685 (BUFx3) -> _29262_/A -> CON -> SN (FAx1) -> _29263_ (NOR2) -> hold6970 -> u_reqq.credits[0]/D
 
@@ -27,13 +29,14 @@ through the full adder's carry output into its sum output. The view's
 value equals the next path, from ``A`` straight to ``SN`` (to
 ``credits[1]``, 10.51 ps against the view's 10.52 ps in the session with
 the ports' driving cells), so the model writer leaves out the arc from
-``CON`` to ``SN``. The report's 3.18 ps is that 5.0 ps, less the margin by
-which the falling edge, which the view models correctly, was the worst
-path through the view.
+``CON`` to ``SN``. At the top the view's rising check read 420.09 ps of
+slack against 414.98 ps flat; the report's 3.18 ps is measured from the
+view's worst edge, the falling one (418.16 ps), which the view models
+correctly.
 
 The view was written with the inputs' driving cells in place. Removed in
-a scratch copy of the constraints, the view came out equal byte for byte,
-so the driving cells were not the cause; they are now left out of the view
+a scratch copy of the constraints, the view's tables of ``rq_credit``
+came out the same, so the driving cells were not the cause; they are now left out of the view
 sessions all the same, since the comparison below starts from an ideal
 transition, as the model does (with them, 416 of the 932 checks,
 nearly all of them hold, read 0.05 to 0.4 ps better in the view, which
@@ -81,8 +84,9 @@ it one input's slack 100 ps off, which must fail. What it moved:
      - none
      - 0.64 ps (SS)
 
-The grade's slice synthesizes without that adder on ``rq_credit``, so its
-views, and its top, came out equal to release 3.1's.
+The grade's slice views moved no check (why its logic on ``rq_credit``
+escapes the fault was not looked into), so its views, and its top, came
+out equal to release 3.1's.
 
 A whole ``make signoff`` also no longer stops at an own check's miss: each
 part's own checks run with ``make -k``, a part with a miss is listed, the
