@@ -218,7 +218,8 @@ CI
 
 CI on a clean clone of ``2cab15a`` with an empty ``HOME`` passed in
 25 min 9 s (18 passed, 0 failed), at low priority beside the first release
-attempt.
+attempt, and on a clean clone of ``ee78fc9`` (this record's first commit)
+in 20 min 38 s (18 passed, 0 failed).
 
 Layouts
 -------
