@@ -517,8 +517,10 @@ cancellation. Classification goes on without a break.
 node writes and commits are accepted again unless a core reset sets it
 again. This also clears the report of a core reset that began four or
 more ``pclk`` cycles before the APB reset took hold (its third ``pclk``
-edge). A core reset that begins three ``pclk`` cycles before that edge, or
-later, is reported once the APB reset ends. After power-up the bit may read either
+edge) and ended at least one ``pclk`` cycle before that edge. A core reset
+that begins three ``pclk`` cycles before that edge or later, or is still
+in force at that edge, is reported once the APB reset ends. In between,
+the bit may read either value. After power-up the bit may read either
 value. Software that resets the APB side therefore learns of lost rules
 from ``CORE_STATUS`` bits 7 and 8, which a core reset clears, and loads the
 rules again when neither bank is committed.

@@ -1020,8 +1020,8 @@ the smallest sizes where requests collide.
   checks that every operation in stage C sees the newest copy of its set,
   the buffer and queue bounds, conserved credits and that the pipeline
   drains. It uses 3 or 4 sets, pools of 1 to 3 credits and a scrub wait of
-  2 cycles, and leaves out the other slices, the output pool, reset, keys
-  and ways.
+  2 cycles, and leaves out the other slices, the output pool, reset, keys,
+  ways and the stop at ``REQ_DEPTH`` waiting requests.
 
 What the models found:
 
